@@ -75,7 +75,9 @@ x left out. The rebuilt byte is the sum over the six banks of c_k times the
 byte of bank k, lane by lane, with c_t and c_x zero. There are 20 coefficient
 sets, given in the next table in hexadecimal, bank order D0 D1 D2 D3 P0 P1.
 They were computed by scripts/gen_rebuild_table.py, which also writes the RTL
-package ``sbuf_coeff_pkg``.
+package ``sbuf_coeff_pkg``. Direct reads take only data banks, so the scheduler
+never leaves P0 out (Section 4.3), and the package holds only the 16 sets that
+it can choose.
 
 .. table:: Rebuild coefficient sets
 
@@ -152,8 +154,10 @@ edge G + 1.
 -------------------
 
 The scheduler decides once per cycle, and its decision is registered on the
-next edge. A write port's head stripe is due when its age (edges since it
-completed) has reached the deferral limit L, or when the port's queue is full. A
+next edge. A write port's head stripe is due when the age of any stripe in its
+queue has reached the deferral limit L, or when the queue is full. The age of a
+stripe counts the edges since it completed, or since the older stripe that it
+replaced completed (Section 5). A
 head stripe whose commit has been granted and not yet written is in flight, and
 the scheduler does not grant it again.
 
@@ -210,6 +214,12 @@ either queue, and is not in flight, is removed on the same edge. When both ports
 complete a stripe for one cell on one edge, port 0's stripe is removed and port
 1's enters its queue. A queue therefore holds at most one stripe for a cell, and
 the last completed stripe for a cell is the one that remains.
+
+A stripe that removes an older one takes over the older stripe's age. Without
+this, two ports that keep rewriting one cell faster than the deferral limit
+would restart the age on every stripe and the cell would never be committed.
+Every stripe behind the head is younger than the head unless it took over an
+age, so a port's head is due when any of its stripes is due.
 
 A stripe that completes on edge T is committed on or after edge T + 2 and on or
 before edge T + L + 2D + 2, with D the queue depth. It becomes due on edge T + L

@@ -82,6 +82,9 @@ def main():
         "    case ({target, left_out})",
     ]
     for target, left_out, coeff in coefficient_sets():
+        # P0 is never the bank left out: only data banks can be taken by direct reads
+        if left_out == 4:
+            continue
         value = "".join(f"{c:02x}" for c in reversed(coeff))
         lines.append(f"      {{2'd{target}, 3'd{left_out}}}: coeff = 48'h{value};")
     lines += [

@@ -1,0 +1,47 @@
+# =============================================================================
+# Makefile : build, simulation, flow and sign-off targets of lhotse_sbuf
+# =============================================================================
+
+SHELL      := /bin/bash
+CONFIG     := signoff/lhotse_sbuf.toml
+SIGNOFF    := signoff run $(CONFIG)
+JOBS       ?= 8
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all lint bench mutants coverage depths model ci signoff clean
+
+all: bench
+
+# -----------------------------------------------------------------------------
+# RTL and bench
+# -----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module lhotse_sbuf \
+	  $(RTL_FILES) model/fakeram_256x128.sv
+
+rtl/sbuf_coeff_pkg.sv: scripts/gen_rebuild_table.py
+	python3 scripts/gen_rebuild_table.py $@
+
+bench:
+	$(SIGNOFF) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j $(JOBS) --out build/signoff_mutants
+
+coverage:
+	$(SIGNOFF) --only coverage -j $(JOBS) --out build/signoff_coverage
+
+depths:
+	bash tests/run_depths.sh
+
+# Protocol models run outside CI.
+model:
+	bash scripts/run_models.sh
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

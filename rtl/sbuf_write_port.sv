@@ -1,0 +1,288 @@
+// =============================================================================
+// sbuf_write_port.sv : write framing, beat assembly and stripe queue
+// =============================================================================
+
+module sbuf_write_port #(
+  parameter int DEPTH = 2,
+  parameter int PORT  = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  // ingress beats
+  input  logic         wr_valid,
+  input  logic         wr_first,
+  input  logic [7:0]   wr_addr,
+  input  logic [127:0] wr_data,
+  output logic         wr_ready,
+
+  // queue head
+  input  logic [7:0]   defer_limit,
+  output logic         head_valid,
+  output logic         head_due,
+  output logic [7:0]   head_addr,
+  output logic [511:0] head_data,
+  input  logic         commit,
+
+  // completions of both ports
+  output logic         complete,
+  output logic [7:0]   complete_addr,
+  input  logic         other_complete,
+  input  logic [7:0]   other_complete_addr,
+
+  // age handed over to a stripe that replaces an older one
+  output logic [7:0]   match_age,
+  input  logic [7:0]   other_match_age = 8'd0,
+
+  // framing drops
+  output logic         drop
+);
+
+  // ---------------------------------------------------------------------------
+  // Framing and beat assembly
+  // ---------------------------------------------------------------------------
+
+  logic         accept;
+  logic         cell_open;
+  logic [1:0]   held;
+  logic [1:0]   held_next;
+  logic [7:0]   cell_addr;
+  logic [127:0] word0;
+  logic [127:0] word1;
+  logic [127:0] word2;
+  logic         drop_event;
+  logic         overruled;
+  logic         incoming;
+  logic [511:0] stripe;
+
+  assign accept    = wr_valid & wr_ready;
+  assign cell_open = held != 2'd0;
+
+  // words held after the edge
+  always_comb begin
+    held_next = held;
+    if (accept) begin
+      if (wr_first) begin
+        held_next = 2'd1;
+      end else if (cell_open) begin
+        held_next = held + 2'd1;
+      end
+    end
+  end
+
+  // stray beat or early first beat
+  always_comb begin
+    drop_event = 1'b0;
+    if (accept) begin
+      if (wr_first) begin
+        drop_event = cell_open;
+      end else begin
+        drop_event = ~cell_open;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & wr_first) begin
+      cell_addr <= wr_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & wr_first) begin
+      word0 <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ~wr_first & (held == 2'd1)) begin
+      word1 <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ~wr_first & (held == 2'd2)) begin
+      word2 <= wr_data;
+    end
+  end
+
+  // completing beat
+  assign complete      = accept & ~wr_first & (held == 2'd3);
+  assign complete_addr = cell_addr;
+  assign stripe        = {wr_data, word2, word1, word0};
+
+  // Port 1 takes the newer stripe when both ports complete one cell on one
+  // edge, so port 0 lets its own stripe go.
+  assign overruled = (PORT == 0) & other_complete & (other_complete_addr == cell_addr);
+  assign incoming  = complete & ~overruled;
+
+  // ---------------------------------------------------------------------------
+  // Stripe queue
+  // ---------------------------------------------------------------------------
+
+  logic         entry_valid [DEPTH];
+  logic [7:0]   entry_addr  [DEPTH];
+  logic [7:0]   entry_age   [DEPTH];
+  logic [511:0] entry_data  [DEPTH];
+
+  logic         cancel      [DEPTH];
+  logic         survive     [DEPTH];
+  logic [1:0]   position    [DEPTH];
+  logic [7:0]   aged        [DEPTH];
+  logic         valid_next  [DEPTH];
+  logic         load        [DEPTH];
+  logic [7:0]   addr_next   [DEPTH];
+  logic [7:0]   age_next    [DEPTH];
+  logic [511:0] data_next   [DEPTH];
+
+  logic         hold_head;
+  logic [1:0]   incoming_position;
+  logic [7:0]   own_match_age;
+  logic [7:0]   incoming_age;
+  logic         queue_full;
+  logic         queue_full_next;
+  logic         any_due;
+
+  // older stripes of a completing cell
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      cancel[i] = entry_valid[i] & ((complete & (entry_addr[i] == cell_addr)) | (other_complete & (entry_addr[i] == other_complete_addr)));
+    end
+  end
+
+  // A cancelled head may have been granted on this very edge, so its entry
+  // stays empty for one cycle with the old stripe in place, and a commit in
+  // that cycle writes the old stripe instead of a younger one.
+  assign hold_head = entry_valid[0] & cancel[0] & ~commit;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      survive[i] = entry_valid[i] & ~cancel[i];
+    end
+    survive[0] = entry_valid[0] & ~cancel[0] & ~commit;
+  end
+
+  // target entry of each survivor and of the new stripe
+  always_comb begin
+    logic [1:0] slot;
+    slot = {1'b0, hold_head};
+    for (int j = 0; j < DEPTH; j++) begin
+      position[j] = slot;
+      slot = slot + {1'b0, survive[j]};
+    end
+    incoming_position = slot;
+  end
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      aged[j] = entry_age[j];
+      if (entry_age[j] != 8'hff) begin
+        aged[j] = entry_age[j] + 8'd1;
+      end
+    end
+  end
+
+  // A stripe that replaces an older one of its cell keeps the older one's
+  // age, so rewriting a cell faster than the deferral limit cannot hold off
+  // its commit. The in-flight head is written anyway and hands nothing over.
+  always_comb begin
+    own_match_age = 8'd0;
+    match_age     = 8'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == cell_addr)) begin
+        own_match_age = own_match_age | aged[i];
+      end
+      if (entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == other_complete_addr)) begin
+        match_age = match_age | aged[i];
+      end
+    end
+  end
+
+  assign incoming_age = own_match_age | other_match_age;
+
+  // next contents of each entry
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      valid_next[i] = survive[i] & (position[i] == 2'(i));
+      load[i]       = 1'b0;
+      addr_next[i]  = cell_addr;
+      age_next[i]   = aged[i];
+      data_next[i]  = stripe;
+
+      if (incoming & (incoming_position == 2'(i))) begin
+        valid_next[i] = 1'b1;
+        load[i]       = 1'b1;
+        age_next[i]   = incoming_age;
+      end
+
+      for (int j = 1; j < DEPTH; j++) begin
+        if ((j > i) & survive[j] & (position[j] == 2'(i))) begin
+          valid_next[i] = 1'b1;
+          load[i]       = 1'b1;
+          addr_next[i]  = entry_addr[j];
+          age_next[i]   = aged[j];
+          data_next[i]  = entry_data[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    queue_full      = 1'b1;
+    queue_full_next = 1'b1;
+    any_due         = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      queue_full      = queue_full & entry_valid[i];
+      queue_full_next = queue_full_next & valid_next[i];
+      any_due         = any_due | (entry_valid[i] & (entry_age[i] >= defer_limit));
+    end
+  end
+
+  // queue control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_valid[i] <= 1'b0;
+        entry_age[i]   <= 8'd0;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_valid[i] <= valid_next[i];
+        entry_age[i]   <= age_next[i];
+      end
+    end
+  end
+
+  // queue data
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (load[i]) begin
+        entry_addr[i] <= addr_next[i];
+        entry_data[i] <= data_next[i];
+      end
+    end
+  end
+
+  assign head_valid = entry_valid[0];
+  assign head_addr  = entry_addr[0];
+  assign head_data  = entry_data[0];
+  // An inherited age can make a later entry due before the head.
+  assign head_due   = entry_valid[0] & (any_due | queue_full);
+
+  // ---------------------------------------------------------------------------
+  // Ready and framing control
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held     <= 2'd0;
+      wr_ready <= 1'b0;
+      drop     <= 1'b0;
+    end else begin
+      held     <= held_next;
+      wr_ready <= ~((held_next == 2'd3) & queue_full_next);
+      drop     <= drop_event;
+    end
+  end
+
+endmodule
