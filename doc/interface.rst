@@ -109,7 +109,7 @@ The next table gives what an accepted beat does.
    ============================  =====================  ============================================
 
 A beat that completes a stripe moves the stripe into the port's stripe queue on
-the same edge. The queue holds ``STRIPE_QUEUE_DEPTH`` stripes (2 in this
+the same edge. The queue holds ``STRIPE_QUEUE_DEPTH`` stripes (3 in this
 build, allowed range 1 to 3).
 
 4.2 Ready

@@ -35,7 +35,7 @@ pins, the packet format and the registers are given in the interface document
    Write ports                       2, 128 bits per beat
    Read ports                        4, 128 bits per response
    Read latency                      6 cycles (limit 7)
-   ``STRIPE_QUEUE_DEPTH``            2 (allowed 1 to 3)
+   ``STRIPE_QUEUE_DEPTH``            3 (allowed 1 to 3)
    Clock                             850 MHz ``func``, 100 MHz ``shift``
    ================================  ======================================
 
@@ -277,3 +277,27 @@ low while ``scan_en`` is high. No chain ends on a synchronizer's first stage.
    func      850 MHz     0              Normal operation
    shift     100 MHz     1              Scan shift through the chains
    ========  ==========  =============  ===============================
+
+9. Size
+=======
+
+The stripe queue depth is the parameter that the requirements name for sizing.
+The first synthesis of the full design counted the cells at each allowed depth,
+with clock gates in and scan flip-flops not yet swapped in, as the next table
+shows (synthesis runs ``depth1``, ``base`` and ``depth3`` of the flow, recorded
+in runs/).
+
+.. table:: Synthesized cells by queue depth
+
+   =====  =============  ===========  ===================  ================
+   Depth  Write ports    All cells    Flip-flops           Cell area (um2)
+   =====  =============  ===========  ===================  ================
+   1      2 x 1,973      31,334       4,747                4,255
+   2      2 x 4,314      36,062       5,772                4,861
+   3      2 x 7,418      42,217       6,863                5,624
+   =====  =============  ===========  ===================  ================
+
+Depth 3 comes nearest the planned 50,000 cells and is the depth of this build.
+It also lets a commit wait longest behind reads. Timing repair, the clock tree
+and scan add cells after synthesis. The cell area excludes the six SRAMs
+(8,427 um2 together).

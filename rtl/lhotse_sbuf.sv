@@ -3,7 +3,7 @@
 // =============================================================================
 
 module lhotse_sbuf #(
-  parameter int STRIPE_QUEUE_DEPTH = 2
+  parameter int STRIPE_QUEUE_DEPTH = 3
 ) (
   // clock, reset and test
   input  logic         clk,
