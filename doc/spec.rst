@@ -158,8 +158,10 @@ next edge. A write port's head stripe is due when the age of any stripe in its
 queue has reached the deferral limit L, or when the queue is full. The age of a
 stripe counts the edges since it completed, or since the older stripe that it
 replaced completed (Section 5). A
-head stripe whose commit has been granted and not yet written is in flight, and
-the scheduler does not grant it again.
+head stripe is in flight from the edge that registers its grant to the edge
+that writes it, and the scheduler does not grant it again. At most one commit
+is in flight at a time, because one port's SRAM write falls on the same edge
+that registers the next grant.
 
 * When any head stripe is due, a commit is granted. When both are due, the port
   that was not granted the last commit wins.
@@ -212,8 +214,11 @@ document (Section 4.1).
 When a stripe completes, every older stripe for the same cell that waits in
 either queue, and is not in flight, is removed on the same edge. When both ports
 complete a stripe for one cell on one edge, port 0's stripe is removed and port
-1's enters its queue. A queue therefore holds at most one stripe for a cell, and
-the last completed stripe for a cell is the one that remains.
+1's enters its queue. A stripe whose grant is registered on the same edge that
+a newer stripe for its cell completes is in flight, so it is still written,
+one edge before the newer stripe can be. A queue therefore holds at most one
+stripe for a cell that is not in flight, and the last completed stripe for a
+cell is the one that remains.
 
 A stripe that removes an older one takes over the older stripe's age. Without
 this, two ports that keep rewriting one cell faster than the deferral limit

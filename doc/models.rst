@@ -1,0 +1,215 @@
+.. ===========================================================================
+.. models.rst : Murphi models of the write, commit and read protocol
+.. ===========================================================================
+
+===========================
+Lhotse-SBUF Protocol Models
+===========================
+
+1. Design
+=========
+
+Commit and read ordering is checked with two Murphi models, run with rumur
+(Debian package ``rumur``) by ``make model``, which calls
+``scripts/run_models.sh``. The script generates the C verifier, compiles it
+with ``cc -O2 -mcx16`` and runs it with four threads and a limit of 300 s. It
+fails when rumur is missing, when an invariant or assertion fails, and on a
+crash or a time-out.
+
+``model/murphi/sbuf_messages.m`` holds the messages between the ingress, the
+write ports, the scheduler, the banks and one read port, with every event
+interleaved freely. ``model/murphi/sbuf_pipeline.m`` holds the scheduler
+pipeline, with one rule per clock edge that takes every input of the cycle at
+once.
+
+2. Message model
+================
+
+2.1 Contents
+------------
+
+The model contains the beat framing of both write ports (first beat, beat with
+no cell open, early first beat), the beat assembly register, the stripe queues
+with cross-port cancellation and the same-edge rule (port 1 wins), the commit
+decision, its registration and the SRAM write, read requests with their bank
+access and response, and a block reset at any point. The ingress of each port
+sends cells word by word and may abandon a cell. A grant, write or response
+that arrives in a state that does not expect it fails an assertion.
+
+The sizes are given in the next table.
+
+.. table:: Message model sizes
+
+   ==================  =====  ==================================================
+   Item                Value  Note
+   ==================  =====  ==================================================
+   Cells               2
+   Words per cell      2      Framing only
+   Queue depth         2      Own-queue cancellation needs two entries
+   Data per stripe     1 bit  Every word of a cell carries the cell's value
+   Read ports          1      Reads cell 0, one request held, one in access
+   ==================  =====  ==================================================
+
+2.2 Checks
+----------
+
+* Framing: a stripe completes only from the beats of one ingress cell, and an
+  intact cell always completes.
+* Ownership: the registered grant finds the stripe it was decided for, never
+  grants an in-flight stripe again, and every write finds its in-flight head.
+  At most one commit is in flight.
+* Data: a response returns the stripe committed before its bank access. A cell
+  with no stripe waiting holds its newest completed stripe, and the newest
+  stripe is the one that waits (or is stored).
+* Order: per-port responses in request order, one waiting stripe per cell
+  outside the in-flight head, queues packed with the in-flight entry at the
+  head.
+* Deadlock: from every state the queues and reads can drain (rumur liveness).
+
+2.3 Left out
+------------
+
+Time is not modelled, so the commit bound is checked in the pipeline model
+only. Merges, rebuilds, more than one read port, the drop counters, the reset
+synchronizer and the low readies during reset are not modelled. The SRAMs start
+with a known stripe in each cell.
+
+3. Pipeline model
+=================
+
+3.1 Contents
+------------
+
+The model contains the schedule stage (E1) and the bank access stage (E2), the
+write ports with four-beat assembly and a queue with age, due and in-flight
+flags, the alternation between the ports, the read request buffers with the
+registered ready of the interface document (Section 5.2), the round-robin
+pointer, the step-1 bank grants with merges, and the one rebuild with its
+usable-source rule, P1 left out when all five banks are usable and the
+unusable bank left out when exactly four are usable. A bank use table records
+the cell of every bank in each cycle.
+
+Only the head request of each read port is kept. The entries behind it are
+never read by the scheduler, so the head's cell and word are chosen when it
+reaches the head. Inputs that change nothing are held at zero, so that each
+successor is reached by one choice only.
+
+The sizes are given in the next table.
+
+.. table:: Pipeline model sizes
+
+   ====================  =====  ===============================================
+   Item                  Value  Note
+   ====================  =====  ===============================================
+   Cells                 2
+   Queue depth D         1      Depth 2 was run once, see Section 4
+   Deferral limit L      1
+   Commit bound          5      L + 2D + 2
+   Read ports            2      Weights all 1
+   Words requested       2      D0 and D1, the other four banks are sources
+   Request buffer        3
+   Read wait limit       4      Cycles a head request may wait
+   ====================  =====  ===============================================
+
+3.2 Checks
+----------
+
+* No bank is granted at two cells in one cycle.
+* A commit is never granted with reads.
+* Neither write port stalls, for any pattern of beats (R1).
+* Every stripe is written on or after edge T + 2 and on or before edge
+  T + L + 2D + 2.
+* Two waiting reads are served in one read cycle, and a read cycle serves at
+  least one port.
+* A request buffer never holds more than three requests.
+* The commit write finds its in-flight head, and only one head is in flight.
+* No head request waits four cycles (deadlock and starvation).
+
+3.3 Left out
+------------
+
+The model holds no data, no framing and no reset. The response stages E3 to E5
+are not modelled, because direct and rebuilt reads take the same stages. With
+two read ports every rebuild has five usable sources, so the four-source branch
+of the rebuild rule is in the model but is not reached. A copy with three read
+ports reaches it, and with the usable-source test removed it fails "bank
+granted at two cells in one cycle" after 4,140 states. The correct three-port
+copy did not finish within 290 s, nor within 100 s with the search bounded to
+five edges, so the rule itself is not proved. Weights other than 1 and configuration writes are
+not modelled.
+
+4. Results
+==========
+
+The results below come from ``scripts/run_models.sh`` on the project machine
+with four threads, in the same session that wrote the models. The depth-2 row
+comes from one run of the pipeline model with ``DEPTH`` set to 2, made by hand.
+
+.. table:: Model results
+
+   ===================  =====  ==========  ============  ==========  ========
+   Model                D      States      Rules fired   Run time    Result
+   ===================  =====  ==========  ============  ==========  ========
+   sbuf_messages        2      1,807,904   13,308,460    66 s        Pass
+   sbuf_pipeline        1      148,560     16,440,292    149 s       Pass
+   sbuf_pipeline        2      249,744     30,912,860    254-279 s   Pass
+   ===================  =====  ==========  ============  ==========  ========
+
+The depth-2 pipeline run is close to the 300 s limit on a loaded machine, so
+the script runs depth 1.
+
+Each model was also run once on a deliberately wrong copy, made outside the
+repository, to show that its checks can fail. Both copies failed as expected.
+
+.. table:: Wrong variants
+
+   ==============  ============================================  ===============================================
+   Model           Change                                        Failure
+   ==============  ============================================  ===============================================
+   sbuf_messages   Cancellation removed                          "one waiting stripe per cell", 182 states
+   sbuf_pipeline   Full queue not due, L + 2 instead of L        "write port stalls", 23,648 states
+   ==============  ============================================  ===============================================
+
+5. Decisions
+============
+
+The following points were not settled by the specification and were decided
+for the models.
+
+* A head stripe counts as in flight from the edge that registers its grant,
+  and the cancellation on that edge already treats it as in flight (Section 6,
+  first case). The pipeline model registers the grant before it applies the
+  completions of the same edge.
+* The commit of one port is written on the edge that registers the next grant
+  of the other port, so at most one commit is in flight.
+* A stripe spared by this rule may share a queue with a newer stripe of the
+  same cell, so "one stripe for a cell" counts only stripes not in flight.
+* After a reset, an in-flight head is still written and becomes the newest
+  stripe of its cell.
+* The age of a stripe is the number of edges since the edge that completed it,
+  and it is due when the age is at least L.
+
+6. Counterexamples
+==================
+
+6.1 Grant registered on the completion edge
+-------------------------------------------
+
+With the specification's wording, in which a stripe is in flight only once its
+grant is registered, the message model fails "granted stripe removed before its
+grant registered". Stripe A for a cell waits at the head of a queue. The
+scheduler grants its port in the cycle before edge G, and on edge G a stripe B
+for the same cell completes on either port. A is not yet in flight, so it is
+removed, and the grant registered on edge G then commits the port's next stripe
+on edge G + 1, one edge after it completed, or an empty entry when the queue
+holds nothing else. The rule added is that the head granted in a cycle counts
+as in flight on the edge that registers the grant.
+
+6.2 Ingress resuming in mid-cell
+--------------------------------
+
+When the ingress restarts and resumes with a beat that has ``wr{p}_first``
+low, the block appends the beat to the partial cell, and a stripe completes
+from the words of two cells. The block cannot tell such a beat from the next
+word, so the ingress must start again with a first beat after a restart. The
+message model makes this assumption.
