@@ -71,7 +71,7 @@ While the internal reset is active:
   accepts a transfer.
 * ``rd{p}_rsp_valid`` and ``cfg_out_valid`` are low.
 * Partial cells and queued stripes are dropped. A commit that was granted on the
-  edge before the reset acts may still be written.
+  edge before the reset acts is still written, on the first edge of the reset.
 * Read requests held or in flight are dropped and return no response.
 * Configuration registers return to their reset values and counters to zero.
 * SRAM contents are kept.
@@ -109,7 +109,10 @@ The next table gives what an accepted beat does.
    ============================  =====================  ============================================
 
 A beat that completes a stripe moves the stripe into the port's stripe queue on
-the same edge. The queue holds ``STRIPE_QUEUE_DEPTH`` stripes (3 in this
+the same edge. The block cannot tell a restarted ingress from one that goes on,
+so after a restart of its own the ingress must begin with a first beat. A beat
+without ``wr{p}_first`` after such a restart would be taken as the next word of
+the open cell. The queue holds ``STRIPE_QUEUE_DEPTH`` stripes (3 in this
 build, allowed range 1 to 3).
 
 4.2 Ready
@@ -133,7 +136,9 @@ never committed before edge T + 2.
 A read returns the data of the last stripe for its cell committed before its
 bank access. When a stripe completes, every older stripe for the same cell that
 still waits in either queue, and has not been granted, is removed and is never
-committed. The last completed stripe for a cell therefore always wins. When both
+committed. A stripe whose grant is registered on the edge on which the newer
+stripe completes is already in flight and is still written, one edge before the
+newer one can be. The last completed stripe for a cell therefore always wins. When both
 ports complete a stripe for the same cell on the same edge, port 1's stripe is
 taken as the newer one, and port 0's stripe is removed.
 
