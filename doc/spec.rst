@@ -306,3 +306,134 @@ Depth 3 comes nearest the planned 50,000 cells and is the depth of this build.
 It also lets a commit wait longest behind reads. Timing repair, the clock tree
 and scan add cells after synthesis. The cell area excludes the six SRAMs
 (8,427 um2 together).
+
+10. Floorplan, clocking and budgets
+===================================
+
+The derivations and the full pin, layer and power grid plan are given in the
+floorplan document (doc/floorplan.rst). The rules for placing the macro in the
+array are given in the integration notes (doc/integration.rst).
+
+10.1 Outline
+------------
+
+The outline is a rectangle whose width is 1.5 times its height. Its area is the
+synthesized standard-cell area plus the 8,427 um2 of the six SRAMs at a starting
+utilization of 46%, and its height is rounded to a whole number of row pairs
+(0.54 um). The outline is fixed at RTL freeze. With the 5,624 um2 of the depth-3
+build (Section 9) it is 213.84 x 142.56 um.
+
+10.2 Macro row and regions
+--------------------------
+
+The six SRAMs stand in one row of 142.32 um, flush with the south core edge, as
+the facing pairs (P0, P1), (D0, D1) and (D2, D3) from west to east. In each pair
+the west macro is R180 and the east macro MX, so both pin edges face a 14 um
+channel, with the read data at the top of the channel and the address and
+enables at its bottom. The pairs stand back to back.
+
+The logic is placed by data flow. The write ports, their stripe queues and the
+encoder occupy the west region (30.3 um wide). The bank data registers sit at
+the top of each channel, beside the read data pins. The scheduler with the read
+request buffers, the multiply-accumulate by bank column and the configuration
+block occupy the north band (57.5 um deep) above the macro row. The degree
+reduction, the read port pipelines, the response registers and the
+``rd{p}_req_ready`` registers occupy the east region (40.2 um wide).
+
+10.3 Pins and layers
+--------------------
+
+The pins are placed by edge as the next table shows. Each south pin stands at
+the same x as its north partner.
+
+.. table:: Pin edges
+
+   =====  ==================================================  =====  ======  ==========
+   Edge   Pins                                                Count  Layers  Pitch (um)
+   =====  ==================================================  =====  ======  ==========
+   West   ``wr0_*``, ``rst_n``, ``scan_en``, ``wr1_*``        280    M4, M6  0.384
+   East   ``rd0_*`` to ``rd3_*``, request and response        628    M4, M6  0.192
+          of one port together
+   North  ``cfg_in_*``, ``cfg_id_in``, ``scan_in``            56     M5      0.48
+   North  ``clk``                                             1      M7
+   South  ``cfg_out_*``, ``cfg_id_out``, ``scan_out``         56     M5      0.48
+   =====  ==================================================  =====  ======  ==========
+
+Signals route on M1 to M7. One stripe of 64 M7 tracks (4.096 um) in every 192
+(12.288 um), which is one third of the tracks, is kept free of the block's own
+wires for top-level buses. M8 and M9 carry only the power grid, with the supply
+pins on M9. A band 1.5 um deep along the north edge has no M8 metal, so the top
+level can run its clock rib there above the ``clk`` pin.
+
+10.4 Clock tree
+---------------
+
+One tree runs from ``clk``, in the middle of the north edge, to every register
+and to the clock pins of the six SRAMs, built to the insertion delay and skew
+targets of Section 8. Every copy has the same tree and therefore the same
+insertion delay, and the top level balances its own tree to it.
+
+10.5 Stage budgets
+------------------
+
+Each pipeline stage is budgeted at SS (0.63 V, 100 C) with 35 ps of setup
+uncertainty and 5% OCV (late paths x 1.05). The registers are taken as
+``SDFHx1_ASAP7_75t_R`` of the kit's SS library, with a setup of about 40 ps and a
+clock-to-Q of about 90 ps at 2 fF. The SRAM has only a typical view, so its
+clock-to-output of 218 ps carries a 10% derate (240 ps), and its setup is 50 ps.
+The next table gives the time left for logic and wire in each stage of
+Section 3.
+
+.. table:: Stage budgets at SS
+
+   ===================  ==========================  ===========================  =============================  ==============
+   Stage                Launch                      Capture                      Derivation (ps)                Logic and wire
+   ===================  ==========================  ===========================  =============================  ==============
+   Schedule             Request buffer              Grant register               (1176 - 35 - 40) / 1.05 - 90   959 ps
+   Bank access          Grant register, queue head  SRAM address, enables, data  (1176 - 35 - 50) / 1.05 - 90   949 ps
+   Bank data            SRAM clock                  Bank data register           (1176 - 35 - 40 - 240) / 1.05  820 ps
+   Multiply-accumulate  Bank data register          Product sum register         (1176 - 35 - 40) / 1.05 - 90   959 ps
+   Reduce               Product sum register        Response register            (1176 - 35 - 40) / 1.05 - 90   959 ps
+   ===================  ==========================  ===========================  =============================  ==============
+
+Where the launch and capture clocks part high in the tree, 10% of the unshared
+latency also comes off these figures. The schedule stage is the tightest, with
+about 19 logic levels and the fan-out of its grants to six macros, so the
+request buffers sit beside the scheduler. The request and response stages end
+at the pins and are budgeted in Section 10.6.
+
+10.6 Port budgets
+-----------------
+
+The port budgets are the specification's and are given in the next table with
+the time left inside the block at 850 MHz. An input path gets the period less
+the uncertainty and the input delay. An output path also loses the clock
+insertion delay, up to 350 ps, because its register is clocked at the end of the
+tree. The register's setup or clock-to-Q and the 5% derate come out of the
+figures in the table. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output drives 10 fF.
+
+.. table:: Port budgets
+
+   =====================================  ===========  ============  =============  ==============
+   Ports                                  Input delay  Output delay  Left at input  Left at output
+   =====================================  ===========  ============  =============  ==============
+   Write ports (``wr*``)                  470 ps       470 ps        671 ps         321 ps
+   Read requests (``rd*_req_*``)          590 ps       590 ps        551 ps         201 ps
+   Read responses (``rd*_rsp_*``)                      530 ps                       261 ps
+   Configuration, scan and reset in func  420 ps       420 ps        721 ps         371 ps
+   Every port in shift (10 ns period)     4.0 ns       4.0 ns        5,965 ps       5,615 ps
+   =====================================  ===========  ============  =============  ==============
+
+The output delays of the write and read request ports apply to their ready
+outputs. The read request ready has the least room. After the derate and its
+clock-to-Q, about 100 ps remain for the wire and the pin driver, which is 110 to
+170 um of repeated wire at SS (60 to 90 ps per 100 um). A ready computed beside
+the scheduler would cross 106 to 186 um to the east pins (design review,
+finding S4), so ``rd{p}_req_ready`` is a register beside the east pins
+(Section 6).
+
+The sign-off constraints count every budget from the mean clock arrival at the
+block's registers (flow/constraints/lhotse_sbuf.sdc). That gives the insertion
+delay back when the top level balances its tree to the block's, so the figures
+above are the stricter case.
