@@ -1,0 +1,96 @@
+# =============================================================================
+# config.mk : OpenROAD-flow-scripts settings of lhotse_sbuf
+# =============================================================================
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME     = lhotse_sbuf
+export DESIGN_NICKNAME = lhotse_sbuf
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+# Packages first, then one module a file
+RTL_PACKAGES := $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)
+RTL_MODULES  := $(filter-out $(RTL_PACKAGES), $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+export VERILOG_FILES      = $(RTL_PACKAGES) $(RTL_MODULES)
+export SDC_FILE           = $(PROJECT_DIR)/flow/constraints/lhotse_sbuf.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# -----------------------------------------------------------------------------
+# Corners and libraries
+# -----------------------------------------------------------------------------
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# M8 and M9 carry only the grid and have no resistance in the platform
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The stock adder map and ABC's default flow leave the multiply-accumulate
+# too slow at this clock, so adders go through ABC with the speed script.
+export SYNTH_SCRIPT           = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+export SYNTH_UNITS = sbuf_write_port sbuf_encoder sbuf_scheduler sbuf_bank \
+                     sbuf_rebuild sbuf_read_port sbuf_config
+
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
+
+export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export DIE_UTILIZATION = 46
+export DIE_ASPECT      = 1.5
+export CORE_INSET      = 0.54
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/die_area.tcl
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
+export PIN_ORDER_FILE     = $(PROJECT_DIR)/flow/pins/lhotse_sbuf.pins
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+
+# Macro row and regions. The west region takes 3/7 of the width left beside
+# the row, the ratio of the planned 30 um and 40 um regions.
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/blockages.tcl
+export MACRO_CHANNEL        = 14.0
+export WEST_SHARE           = 0.43
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.62
+
+# Top-level reservations
+export M7_STRIPE_PERIOD = 12.288
+export M7_STRIPE_WIDTH  = 4.096
+export M7_STRIPE_OFFSET = 4.096
+export M8_FREE_BAND     = 1.5
+
+export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS           = 16
+
+# Hold is repaired from the clock tree on
+export HOLD_SLACK_MARGIN     = 15
