@@ -45,3 +45,14 @@ model:
 
 clean:
 	rm -rf build/*
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci place-gp
+
+place-gp: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci:
+	bash scripts/ci.sh

@@ -38,7 +38,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=conflict",
+      "+test=latency",
+      "+test=rebuild",
+      "+test=ordering",
+      "+test=reset",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -182,8 +182,10 @@ module sbuf_read_port (
     end
   end
 
+  // A read in flight when the reset acts returns nothing, so the held
+  // response must not change either.
   always_ff @(posedge clk) begin
-    if (valid_e4) begin
+    if (valid_e4 & ~rst) begin
       rsp_data <= rebuild_e4 ? rebuild_data : direct_e4;
       rsp_tag  <= tag_e4;
     end

@@ -123,6 +123,7 @@ module sbuf_write_port #(
   logic         entry_valid [DEPTH];
   logic [7:0]   entry_addr  [DEPTH];
   logic [7:0]   entry_age   [DEPTH];
+  logic         entry_due   [DEPTH];
   logic [511:0] entry_data  [DEPTH];
 
   logic         cancel      [DEPTH];
@@ -133,12 +134,15 @@ module sbuf_write_port #(
   logic         load        [DEPTH];
   logic [7:0]   addr_next   [DEPTH];
   logic [7:0]   age_next    [DEPTH];
+  logic         aged_due    [DEPTH];
+  logic         due_next    [DEPTH];
   logic [511:0] data_next   [DEPTH];
 
   logic         hold_head;
   logic [1:0]   incoming_position;
   logic [7:0]   own_match_age;
   logic [7:0]   incoming_age;
+  logic         incoming_due;
   logic         queue_full;
   logic         queue_full_next;
   logic         any_due;
@@ -200,6 +204,17 @@ module sbuf_write_port #(
 
   assign incoming_age = own_match_age | other_match_age;
 
+  // Due flags are registered with the stripe. The ages compare with the
+  // limit before the late queue muxes, so neither the compare nor the
+  // configuration register sits on the scheduler's path.
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      aged_due[j] = aged[j] >= defer_limit;
+    end
+  end
+
+  assign incoming_due = incoming_age >= defer_limit;
+
   // next contents of each entry
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -207,12 +222,14 @@ module sbuf_write_port #(
       load[i]       = 1'b0;
       addr_next[i]  = cell_addr;
       age_next[i]   = aged[i];
+      due_next[i]   = aged_due[i];
       data_next[i]  = stripe;
 
       if (incoming & (incoming_position == 2'(i))) begin
         valid_next[i] = 1'b1;
         load[i]       = 1'b1;
         age_next[i]   = incoming_age;
+        due_next[i]   = incoming_due;
       end
 
       for (int j = 1; j < DEPTH; j++) begin
@@ -221,6 +238,7 @@ module sbuf_write_port #(
           load[i]       = 1'b1;
           addr_next[i]  = entry_addr[j];
           age_next[i]   = aged[j];
+          due_next[i]   = aged_due[j];
           data_next[i]  = entry_data[j];
         end
       end
@@ -234,7 +252,7 @@ module sbuf_write_port #(
     for (int i = 0; i < DEPTH; i++) begin
       queue_full      = queue_full & entry_valid[i];
       queue_full_next = queue_full_next & valid_next[i];
-      any_due         = any_due | (entry_valid[i] & (entry_age[i] >= defer_limit));
+      any_due         = any_due | (entry_valid[i] & entry_due[i]);
     end
   end
 
@@ -244,11 +262,13 @@ module sbuf_write_port #(
       for (int i = 0; i < DEPTH; i++) begin
         entry_valid[i] <= 1'b0;
         entry_age[i]   <= 8'd0;
+        entry_due[i]   <= 1'b0;
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         entry_valid[i] <= valid_next[i];
         entry_age[i]   <= age_next[i];
+        entry_due[i]   <= due_next[i];
       end
     end
   end

@@ -1,0 +1,1659 @@
+// =============================================================================
+// lhotse_sbuf_tb.sv : self-checking testbench of the buffer slice
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module lhotse_sbuf_tb;
+  import sbuf_ref_pkg::*;
+
+  // ===========================================================================
+  // Settings
+  // ===========================================================================
+
+  localparam int REG_WEIGHT   = 4'h0;
+  localparam int REG_DEFER    = 4'h1;
+  localparam int REG_INSTANCE = 4'h2;
+  localparam int MAX_CYCLES   = 40000;
+  localparam int READ_TIMEOUT = 600;
+
+  string  test_name;
+  int     seed;
+  int     depth;
+  int     defer_setting;
+  real    period_ns;
+  longint cycle_limit;
+
+  // ===========================================================================
+  // Pins
+  // ===========================================================================
+
+  logic                clk;
+  logic                rst_n;
+  logic                scan_en;
+  logic [15:0]         scan_in;
+  logic [15:0]         scan_out;
+
+  logic [1:0]          wr_valid;
+  logic [1:0]          wr_first;
+  logic [1:0][7:0]     wr_addr;
+  logic [1:0][127:0]   wr_data;
+  logic [1:0]          wr_ready;
+
+  logic [3:0]          rd_req_valid;
+  logic [3:0][7:0]     rd_req_addr;
+  logic [3:0][1:0]     rd_req_word;
+  logic [3:0][7:0]     rd_req_tag;
+  logic [3:0]          rd_req_ready;
+  logic [3:0]          rd_rsp_valid;
+  logic [3:0][127:0]   rd_rsp_data;
+  logic [3:0][7:0]     rd_rsp_tag;
+
+  logic                cfg_in_valid;
+  logic [31:0]         cfg_in_data;
+  logic [5:0]          cfg_id_in;
+  logic                cfg_in_ready;
+  logic                cfg_out_valid;
+  logic [31:0]         cfg_out_data;
+  logic [5:0]          cfg_id_out;
+  logic                cfg_out_ready;
+
+  lhotse_sbuf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .wr0_valid      (wr_valid[0]),
+    .wr0_first      (wr_first[0]),
+    .wr0_addr       (wr_addr[0]),
+    .wr0_data       (wr_data[0]),
+    .wr0_ready      (wr_ready[0]),
+    .wr1_valid      (wr_valid[1]),
+    .wr1_first      (wr_first[1]),
+    .wr1_addr       (wr_addr[1]),
+    .wr1_data       (wr_data[1]),
+    .wr1_ready      (wr_ready[1]),
+    .rd0_req_valid  (rd_req_valid[0]),
+    .rd0_req_addr   (rd_req_addr[0]),
+    .rd0_req_word   (rd_req_word[0]),
+    .rd0_req_tag    (rd_req_tag[0]),
+    .rd0_req_ready  (rd_req_ready[0]),
+    .rd0_rsp_valid  (rd_rsp_valid[0]),
+    .rd0_rsp_data   (rd_rsp_data[0]),
+    .rd0_rsp_tag    (rd_rsp_tag[0]),
+    .rd1_req_valid  (rd_req_valid[1]),
+    .rd1_req_addr   (rd_req_addr[1]),
+    .rd1_req_word   (rd_req_word[1]),
+    .rd1_req_tag    (rd_req_tag[1]),
+    .rd1_req_ready  (rd_req_ready[1]),
+    .rd1_rsp_valid  (rd_rsp_valid[1]),
+    .rd1_rsp_data   (rd_rsp_data[1]),
+    .rd1_rsp_tag    (rd_rsp_tag[1]),
+    .rd2_req_valid  (rd_req_valid[2]),
+    .rd2_req_addr   (rd_req_addr[2]),
+    .rd2_req_word   (rd_req_word[2]),
+    .rd2_req_tag    (rd_req_tag[2]),
+    .rd2_req_ready  (rd_req_ready[2]),
+    .rd2_rsp_valid  (rd_rsp_valid[2]),
+    .rd2_rsp_data   (rd_rsp_data[2]),
+    .rd2_rsp_tag    (rd_rsp_tag[2]),
+    .rd3_req_valid  (rd_req_valid[3]),
+    .rd3_req_addr   (rd_req_addr[3]),
+    .rd3_req_word   (rd_req_word[3]),
+    .rd3_req_tag    (rd_req_tag[3]),
+    .rd3_req_ready  (rd_req_ready[3]),
+    .rd3_rsp_valid  (rd_rsp_valid[3]),
+    .rd3_rsp_data   (rd_rsp_data[3]),
+    .rd3_rsp_tag    (rd_rsp_tag[3]),
+    .cfg_in_valid   (cfg_in_valid),
+    .cfg_in_data    (cfg_in_data),
+    .cfg_in_ready   (cfg_in_ready),
+    .cfg_id_in      (cfg_id_in),
+    .cfg_out_valid  (cfg_out_valid),
+    .cfg_out_data   (cfg_out_data),
+    .cfg_id_out     (cfg_id_out),
+    .cfg_out_ready  (cfg_out_ready)
+  );
+
+  // ===========================================================================
+  // Stimulus and bookkeeping types
+  // ===========================================================================
+
+  typedef struct {
+    bit       valid;
+    bit       first;
+    bit [7:0] addr;
+    word_t    data;
+  } beat_t;
+
+  typedef struct {
+    bit       valid;
+    bit [7:0] addr;
+    bit [1:0] word;
+  } request_t;
+
+  typedef struct {
+    bit        valid;
+    bit [31:0] packet;
+  } packet_t;
+
+  typedef struct {
+    longint   accepted;
+    longint   granted;
+    longint   responded;
+    longint   dropped;
+    bit [7:0] addr;
+    bit [1:0] word;
+    bit [7:0] tag;
+    bit       no_wait;
+  } read_t;
+
+  typedef struct {
+    longint    accepted;
+    bit [31:0] packet;
+    bit [31:0] expected;
+    int        counter;
+    int        defer_index;
+    int        clear;
+  } cfg_expect_t;
+
+  typedef struct {
+    longint first_edge;
+    longint last_edge;
+    int     min_count;
+    int     max_count;
+  } count_event_t;
+
+  // ===========================================================================
+  // State
+  // ===========================================================================
+
+  sbuf_expect model;
+
+  longint edge_count;
+  int     errors;
+  bit     reset_seen;
+  longint reset_first_edge;
+  longint reset_release;
+  bit [6:0] release_accepts;
+  int     reset_windows;
+  bit     rst_drive;
+  bit     rst_at_edge [longint];
+  bit [5:0] id_drive;
+
+  // write stimulus and framing
+  beat_t    wr_queue [2][$];
+  bit       wr_stream [2];
+  bit [7:0] wr_cells [$];
+  int       open_words [2];
+  bit [7:0] open_addr [2];
+  cell_t    open_data [2];
+  longint   wr_accepts [2];
+  longint   stall_cycles;
+  bit       stall_measure;
+
+  // read stimulus and records
+  request_t rd_queue [4][$];
+  int       rd_mode [4];
+  int       rd_word [4];
+  bit [7:0] rd_cells [4][$];
+  read_t    reads [4][$];
+  bit [7:0] tag_next [4];
+  bit       ready_ring [4][16];
+  bit       accept_ring [4][16];
+  longint   rd_accepts [4];
+  longint   responses [4];
+  longint   window_from;
+  longint   window_to;
+  longint   window_words;
+  longint   window_port_words [4];
+  int       latency_max;
+  int       no_wait_reads;
+  bit       covered [4][6];
+
+  // reads that must still see old contents
+  int       hold_cell;
+  cell_t    hold_data;
+  longint   hold_until;
+  int       hold_checked;
+
+  // configuration chain
+  packet_t     cfg_queue [$];
+  cfg_expect_t cfg_pending [$];
+  int          cfg_backpressure;
+  longint      cfg_accepts;
+  longint      cfg_departs;
+  bit [31:0]   cfg_results [$];
+  bit [15:0]   weight_shadow;
+  bit [7:0]    defer_shadow;
+  count_event_t count_events [8][$];
+  longint      clear_first [6];
+  longint      clear_last [6];
+
+  // previous cycle
+  logic [3:0][127:0] prev_rsp_data;
+  logic [3:0][7:0]   prev_rsp_tag;
+  logic [31:0]       prev_cfg_data;
+  logic              prev_cfg_valid;
+  logic              prev_cfg_ready;
+  bit                prev_known;
+
+  // ===========================================================================
+  // Failure reporting
+  // ===========================================================================
+
+  function automatic void fail(string reason);
+    errors++;
+    $display("BENCH FAIL: %s (cycle %0d)", reason, edge_count);
+    $error("%s", reason);
+  endfunction
+
+  // ===========================================================================
+  // Clock
+  // ===========================================================================
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  always @(negedge clk)
+    step();
+
+  // ===========================================================================
+  // Reset timing, internal reset acts on edge x when rst_n was low on x - 2
+  // ===========================================================================
+
+  function automatic bit reset_acts(longint x);
+    if (x < 2 || !rst_at_edge.exists(x - 2))
+      return 1'b0;
+    return !rst_at_edge[x - 2];
+  endfunction
+
+  function automatic bit reset_near(longint from, longint to);
+    for (longint x = from; x <= to; x++)
+      if (reset_acts(x))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Counter model
+  // ===========================================================================
+
+  function automatic void count_event(int counter, longint first, longint last, int min_count, int max_count);
+    count_event_t event_entry;
+    event_entry = '{first_edge: first, last_edge: last, min_count: min_count, max_count: max_count};
+    count_events[counter].push_back(event_entry);
+  endfunction
+
+  function automatic void count_range(int counter, longint from, longint to, output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (count_events[counter][i]) begin
+      if (count_events[counter][i].first_edge > clear_last[counter] && count_events[counter][i].last_edge <= from)
+        low += count_events[counter][i].min_count;
+      if (count_events[counter][i].last_edge >= clear_first[counter] && count_events[counter][i].first_edge <= to)
+        high += count_events[counter][i].max_count;
+    end
+    if (low > 16'hFFFF)
+      low = 16'hFFFF;
+    if (high > 16'hFFFF)
+      high = 16'hFFFF;
+  endfunction
+
+  function automatic void count_clear(int counter, longint first, longint last);
+    count_event_t kept [$];
+    clear_first[counter] = first;
+    clear_last[counter] = last;
+    foreach (count_events[counter][i])
+      if (count_events[counter][i].last_edge >= first)
+        kept.push_back(count_events[counter][i]);
+    count_events[counter] = kept;
+  endfunction
+
+  // ===========================================================================
+  // Reset of the model state, internal reset acts first on edge x
+  // ===========================================================================
+
+  function automatic void apply_reset(longint x);
+    model.reset(x);
+    for (int p = 0; p < 2; p++)
+      open_words[p] = 0;
+    for (int p = 0; p < 4; p++)
+      foreach (reads[p][i])
+        if (reads[p][i].granted < 0 && reads[p][i].dropped == NEVER)
+          reads[p][i].dropped = x;
+    if (cfg_pending.size() > 0)
+      $display("note: %0d configuration packets held at reset", cfg_pending.size());
+    cfg_pending.delete();
+    cfg_accepts = 0;
+    cfg_departs = 0;
+    weight_shadow = 16'h1111;
+    defer_shadow = 8'(DEFER_RESET);
+    for (int k = 0; k < 6; k++)
+      count_clear(k, x, x);
+    reset_first_edge = x;
+    reset_windows++;
+  endfunction
+
+  // ===========================================================================
+  // Write framing
+  // ===========================================================================
+
+  function automatic void accept_beat(int p, beat_t beat, longint x);
+    wr_accepts[p]++;
+    if (open_words[p] == 0 && !beat.first) begin
+      count_event(4 + p, x, x, 1, 1);
+      return;
+    end
+    if (beat.first) begin
+      if (open_words[p] != 0)
+        count_event(4 + p, x, x, 1, 1);
+      open_words[p] = 1;
+      open_addr[p] = beat.addr;
+      open_data[p][0] = beat.data;
+      return;
+    end
+    open_data[p][open_words[p]] = beat.data;
+    if (open_words[p] == 3) begin
+      model.complete(p, open_addr[p], open_data[p], x);
+      open_words[p] = 0;
+    end else
+      open_words[p]++;
+  endfunction
+
+  // ===========================================================================
+  // Scheduler check, one decision cycle c with grants on edge c + 1
+  // ===========================================================================
+
+  function automatic void check_schedule(longint c);
+    heads_t   heads;
+    int       head_index [4];
+    bit [3:0] served;
+    bit       commit;
+    bit       consistent;
+    bit [3:0] rebuilt_all;
+    bit [3:0] rebuilt_any;
+    grant_t   grants [4];
+    bit [3:0] always_served;
+    bit       same_set;
+    grant_t   matched_grant;
+
+    heads = '0;
+    served = '0;
+    for (int p = 0; p < 4; p++) begin
+      head_index[p] = -1;
+      foreach (reads[p][i])
+        if (reads[p][i].accepted <= c && reads[p][i].dropped > c &&
+            (reads[p][i].granted < 0 || reads[p][i].granted >= c + 1)) begin
+          head_index[p] = i;
+          break;
+        end
+      if (head_index[p] >= 0) begin
+        heads[p].valid = 1'b1;
+        heads[p].addr = reads[p][head_index[p]].addr;
+        heads[p].word = reads[p][head_index[p]].word;
+        served[p] = (reads[p][head_index[p]].granted == c + 1);
+      end
+    end
+
+    if (heads == '0)
+      return;
+
+    commit = model.commit_possible(c);
+    consistent = 1'b0;
+    rebuilt_all = 4'hF;
+    rebuilt_any = 4'h0;
+    always_served = 4'hF;
+    same_set = 1'b1;
+    for (int top = 0; top < 4; top++) begin
+      grants[top] = read_grants(heads, top);
+      always_served &= grants[top].served;
+      if (grants[top].served == served) begin
+        if (consistent && (matched_grant.rebuild != grants[top].rebuild || matched_grant.target != grants[top].target ||
+            matched_grant.left_out != grants[top].left_out))
+          same_set = 1'b0;
+        if (!consistent)
+          matched_grant = grants[top];
+        consistent = 1'b1;
+        rebuilt_all &= grants[top].rebuilt;
+        rebuilt_any |= grants[top].rebuilt;
+      end
+    end
+
+    if (served == '0) begin
+      if (!commit)
+        fail($sformatf("read heads %b waited in cycle %0d with no commit due", {heads[3].valid, heads[2].valid,
+             heads[1].valid, heads[0].valid}, c));
+      return;
+    end
+
+    if (!consistent) begin
+      fail($sformatf("grants %b in cycle %0d break the read rules, heads %0d/%0d %0d/%0d %0d/%0d %0d/%0d", served, c,
+           heads[0].addr, heads[0].word, heads[1].addr, heads[1].word, heads[2].addr, heads[2].word,
+           heads[3].addr, heads[3].word));
+      return;
+    end
+
+    if (same_set && matched_grant.rebuild)
+      covered[matched_grant.target][matched_grant.left_out] = 1'b1;
+
+    for (int p = 0; p < 4; p++)
+      if (served[p] && rebuilt_any[p])
+        count_event(p, c + 1, c + 6, rebuilt_all[p], 1);
+
+    // reads that the rules serve under every priority order
+    for (int p = 0; p < 4; p++)
+      if (heads[p].valid && !commit && always_served[p] && reads[p][head_index[p]].accepted == c) begin
+        reads[p][head_index[p]].no_wait = 1'b1;
+        no_wait_reads++;
+        if (reads[p][head_index[p]].responded - c > latency_max)
+          latency_max = int'(reads[p][head_index[p]].responded - c);
+      end
+  endfunction
+
+  // ===========================================================================
+  // Read ready check, ready of the cycle after edge t
+  // ===========================================================================
+
+  function automatic void check_read_ready(int p, longint t);
+    int  held;
+    bit  expected;
+    held = 0;
+    foreach (reads[p][i])
+      if (reads[p][i].accepted <= t - 1 && reads[p][i].dropped > t - 1 &&
+          (reads[p][i].granted < 0 || reads[p][i].granted > t - 1))
+        held++;
+    expected = (held + int'(accept_ring[p][t % 16]) <= 2);
+    if (ready_ring[p][t % 16] != expected)
+      fail($sformatf("rd%0d_req_ready is %0d after edge %0d with %0d requests held and %0d accepted",
+           p, ready_ring[p][t % 16], t, held, accept_ring[p][t % 16]));
+  endfunction
+
+  // ===========================================================================
+  // Response check
+  // ===========================================================================
+
+  function automatic void check_response(int p, longint e);
+    int    index;
+    bit    any_data;
+    word_t expected;
+    int    choices;
+    longint access;
+
+    index = -1;
+    foreach (reads[p][i])
+      if (reads[p][i].granted < 0 && reads[p][i].dropped == NEVER) begin
+        index = i;
+        break;
+      end
+    if (index < 0) begin
+      fail($sformatf("rd%0d_rsp_valid without an accepted request", p));
+      return;
+    end
+
+    reads[p][index].granted = e - 4;
+    reads[p][index].responded = e + 1;
+    responses[p]++;
+    if (e >= window_from && e < window_to) begin
+      window_words++;
+      window_port_words[p]++;
+    end
+
+    if (rd_rsp_tag[p] != reads[p][index].tag)
+      fail($sformatf("rd%0d_rsp_tag %h, expected %h", p, rd_rsp_tag[p], reads[p][index].tag));
+    if (e + 1 - reads[p][index].accepted < 6)
+      fail($sformatf("rd%0d response after %0d cycles", p, e + 1 - reads[p][index].accepted));
+
+    access = e - 3;
+    if (!model.read_allowed(reads[p][index].addr, reads[p][index].word, access, rd_rsp_data[p],
+                             any_data, expected, choices))
+      fail($sformatf("rd%0d addr %0d word %0d tag %h: data %h, expected %h (%0d allowed)", p,
+           reads[p][index].addr, reads[p][index].word, reads[p][index].tag, rd_rsp_data[p], expected, choices));
+
+    if (reads[p][index].addr == hold_cell && access <= hold_until) begin
+      hold_checked++;
+      if (rd_rsp_data[p] != hold_data[reads[p][index].word])
+        fail($sformatf("rd%0d addr %0d read new contents before the deferral limit", p, hold_cell));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Configuration packets
+  // ===========================================================================
+
+  function automatic bit [31:0] packet(bit [5:0] id, bit done, bit write, bit [3:0] register, bit [15:0] data);
+    return {id, done, write, register, 1'b0, 3'b000, data};
+  endfunction
+
+  function automatic bit [15:0] register_value(int register);
+    case (register)
+      REG_WEIGHT:   return weight_shadow;
+      REG_DEFER:    return {8'h00, defer_shadow};
+      REG_INSTANCE: return {10'h000, id_drive};
+      default:      return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic void accept_packet(bit [31:0] data, longint x);
+    cfg_expect_t entry;
+    bit [3:0]    register;
+    entry = '{accepted: x, packet: data, expected: data, counter: -1, defer_index: -1, clear: -1};
+    register = data[23:20];
+    cfg_accepts++;
+    if (data[31:26] == id_drive && !data[25]) begin
+      entry.expected[25] = 1'b1;
+      if (register == 4'h3 || register > 4'h9)
+        entry.expected[19] = 1'b1;
+      else if (data[24]) begin
+        if (register == REG_WEIGHT)
+          weight_shadow = data[15:0];
+        else if (register == REG_DEFER) begin
+          defer_shadow = data[7:0];
+          entry.defer_index = model.defer_accepted(x, int'(data[7:0]));
+        end else if (register >= 4'h4) begin
+          entry.clear = int'(register) - 4;
+          count_clear(entry.clear, x, NEVER);
+        end
+      end else if (register >= 4'h4)
+        entry.counter = int'(register) - 4;
+      else
+        entry.expected[15:0] = register_value(int'(register));
+    end
+    cfg_pending.push_back(entry);
+  endfunction
+
+  function automatic void depart_packet(longint x);
+    cfg_expect_t entry;
+    int          low;
+    int          high;
+    bit [31:0]   got;
+    got = cfg_out_data;
+    if (cfg_pending.size() == 0) begin
+      fail($sformatf("cfg_out packet %h without an accepted packet", got));
+      return;
+    end
+    entry = cfg_pending.pop_front();
+    cfg_departs++;
+    cfg_results.push_back(got);
+    if (x - entry.accepted < 2)
+      fail($sformatf("cfg packet left %0d edges after acceptance", x - entry.accepted));
+    if (entry.defer_index >= 0)
+      model.defer_departed(entry.defer_index, x);
+    if (entry.clear >= 0)
+      clear_last[entry.clear] = x + 2;
+    if (entry.counter >= 0) begin
+      count_range(entry.counter, entry.accepted, x, low, high);
+      if (got[31:16] != entry.expected[31:16] || got[15:0] < low || got[15:0] > high)
+        fail($sformatf("cfg counter read of register %0d gave %h, expected %h with count %0d to %0d",
+             entry.counter + 4, got, entry.expected, low, high));
+    end else if (got != entry.expected)
+      fail($sformatf("cfg packet %h left as %h, expected %h", entry.packet, got, entry.expected));
+  endfunction
+
+  // ===========================================================================
+  // Stream generators
+  // ===========================================================================
+
+  function automatic word_t random_word();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void queue_cell(int p, bit [7:0] addr, cell_t data);
+    beat_t beat;
+    for (int w = 0; w < 4; w++) begin
+      beat = '{valid: 1'b1, first: (w == 0), addr: (w == 0) ? addr : 8'($urandom), data: data[w]};
+      wr_queue[p].push_back(beat);
+    end
+  endfunction
+
+  function automatic cell_t random_cell();
+    cell_t data;
+    for (int w = 0; w < 4; w++)
+      data[w] = random_word();
+    return data;
+  endfunction
+
+  function automatic void refill(longint e);
+    for (int p = 0; p < 2; p++)
+      if (wr_stream[p] && wr_queue[p].size() < 4) begin
+        bit [7:0] addr;
+        addr = (wr_cells.size() > 0) ? wr_cells[$urandom_range(wr_cells.size() - 1)] : 8'($urandom);
+        queue_cell(p, addr, random_cell());
+      end
+    for (int p = 0; p < 4; p++)
+      if (rd_mode[p] != 0 && rd_queue[p].size() == 0) begin
+        request_t request;
+        request.valid = 1'b1;
+        request.word = (rd_word[p] >= 0) ? 2'(rd_word[p]) : 2'($urandom);
+        request.addr = (rd_cells[p].size() > 0) ? rd_cells[p][$urandom_range(rd_cells[p].size() - 1)] : 8'($urandom);
+        rd_queue[p].push_back(request);
+      end
+  endfunction
+
+  // ===========================================================================
+  // Monitor, outputs of the cycle after edge e
+  // ===========================================================================
+
+  function automatic void monitor(longint e);
+    bit in_reset;
+    in_reset = reset_acts(e);
+    if (in_reset)
+      reset_seen = 1'b1;
+
+    if (e >= 2 && cfg_id_out != 6'(cfg_id_in + 6'd1))
+      fail($sformatf("cfg_id_out %0d with cfg_id_in %0d", cfg_id_out, cfg_id_in));
+
+    if (!reset_seen)
+      return;
+
+    // holding outputs
+    if (prev_known) begin
+      for (int p = 0; p < 4; p++)
+        if (!rd_rsp_valid[p] && (rd_rsp_data[p] != prev_rsp_data[p] || rd_rsp_tag[p] != prev_rsp_tag[p]))
+          fail($sformatf("rd%0d_rsp_data or tag changed while valid is low%s, tag %h to %h, data %h to %h", p,
+               in_reset ? " in reset" : "", prev_rsp_tag[p], rd_rsp_tag[p], prev_rsp_data[p], rd_rsp_data[p]));
+      if (!cfg_out_valid && cfg_out_data != prev_cfg_data)
+        fail($sformatf("cfg_out_data changed from %h to %h while valid is low%s", prev_cfg_data, cfg_out_data,
+             in_reset ? " in reset" : ""));
+      if (!in_reset && prev_cfg_valid && !prev_cfg_ready && (!cfg_out_valid || cfg_out_data != prev_cfg_data))
+        fail("cfg_out packet withdrawn before it was taken");
+    end
+
+    if (in_reset) begin
+      if (wr_ready != 2'b00 || rd_req_ready != 4'h0 || cfg_in_ready)
+        fail($sformatf("ready high in reset, wr %b rd %b cfg %b", wr_ready, rd_req_ready, cfg_in_ready));
+      if (rd_rsp_valid != 4'h0 || cfg_out_valid)
+        fail($sformatf("valid high in reset, rd %b cfg %b", rd_rsp_valid, cfg_out_valid));
+    end else begin
+      for (int p = 0; p < 4; p++)
+        if (rd_rsp_valid[p])
+          check_response(p, e);
+
+      for (int p = 0; p < 2; p++)
+        if (!wr_ready[p] && !(open_words[p] == 3 && model.occupied_max(p, e) >= depth))
+          fail($sformatf("wr%0d_ready low with %0d words open and at most %0d stripes queued",
+               p, open_words[p], model.occupied_max(p, e)));
+
+      if (cfg_out_valid && cfg_pending.size() == 0)
+        fail($sformatf("cfg_out_valid with no packet held, data %h", cfg_out_data));
+    end
+
+    if (cfg_accepts - cfg_departs > 3)
+      fail($sformatf("configuration chain holds %0d packets", cfg_accepts - cfg_departs));
+
+    for (int p = 0; p < 4; p++)
+      ready_ring[p][e % 16] = rd_req_ready[p];
+
+    // retrospective checks once every grant they depend on is known
+    if (e - 3 > reset_first_edge + 1 && !reset_acts(e - 3) && !reset_near(e - 2, e + 1))
+      for (int p = 0; p < 4; p++)
+        check_read_ready(p, e - 3);
+    if (e - 5 > reset_first_edge && !reset_near(e - 5, e + 1))
+      check_schedule(e - 5);
+
+    // lost responses
+    for (int p = 0; p < 4; p++)
+      foreach (reads[p][i])
+        if (reads[p][i].granted < 0 && reads[p][i].dropped == NEVER) begin
+          if (e - reads[p][i].accepted > READ_TIMEOUT)
+            fail($sformatf("rd%0d request tag %h got no response in %0d cycles", p, reads[p][i].tag, READ_TIMEOUT));
+          break;
+        end
+  endfunction
+
+  // ===========================================================================
+  // Drivers, inputs of the cycle after edge e, sampled on edge e + 1
+  // ===========================================================================
+
+  function automatic void drive(longint e);
+    longint x;
+    bit     reset_next;
+    x = e + 1;
+    reset_next = reset_acts(x);
+
+    // configuration packet leaving on edge x
+    cfg_out_ready = (cfg_backpressure == 0) ? 1'b1 : ($urandom_range(99) >= cfg_backpressure);
+    if (reset_seen && cfg_out_valid && cfg_out_ready && !reset_acts(e))
+      depart_packet(x);
+
+    if (reset_next && !reset_acts(e))
+      apply_reset(x);
+    if (reset_acts(e) && !reset_next) begin
+      reset_release = x;
+      release_accepts = '0;
+    end
+
+    rst_n = rst_drive;
+    cfg_id_in = id_drive;
+    refill(e);
+
+    // write ports
+    for (int p = 0; p < 2; p++) begin
+      wr_valid[p] = 1'b0;
+      wr_first[p] = 1'($urandom);
+      wr_addr[p] = 8'($urandom);
+      wr_data[p] = random_word();
+      if (wr_queue[p].size() == 0)
+        continue;
+      wr_valid[p] = wr_queue[p][0].valid;
+      if (!wr_queue[p][0].valid) begin
+        void'(wr_queue[p].pop_front());
+        continue;
+      end
+      wr_first[p] = wr_queue[p][0].first;
+      wr_addr[p] = wr_queue[p][0].addr;
+      wr_data[p] = wr_queue[p][0].data;
+      if (wr_ready[p]) begin
+        beat_t beat;
+        beat = wr_queue[p].pop_front();
+        if (e == reset_release)
+          release_accepts[p] = 1'b1;
+        if (!reset_next)
+          accept_beat(p, beat, x);
+      end else if (stall_measure)
+        stall_cycles++;
+    end
+
+    // read ports
+    for (int p = 0; p < 4; p++) begin
+      rd_req_valid[p] = 1'b0;
+      rd_req_addr[p] = 8'($urandom);
+      rd_req_word[p] = 2'($urandom);
+      rd_req_tag[p] = 8'($urandom);
+      accept_ring[p][x % 16] = 1'b0;
+      if (rd_queue[p].size() == 0)
+        continue;
+      rd_req_valid[p] = rd_queue[p][0].valid;
+      if (!rd_queue[p][0].valid) begin
+        void'(rd_queue[p].pop_front());
+        continue;
+      end
+      rd_req_addr[p] = rd_queue[p][0].addr;
+      rd_req_word[p] = rd_queue[p][0].word;
+      rd_req_tag[p] = tag_next[p];
+      if (rd_req_ready[p]) begin
+        request_t request;
+        read_t    record;
+        request = rd_queue[p].pop_front();
+        accept_ring[p][x % 16] = 1'b1;
+        rd_accepts[p]++;
+        if (e == reset_release)
+          release_accepts[2 + p] = 1'b1;
+        if (!reset_next) begin
+          record = '{accepted: x, granted: -1, responded: -1, dropped: NEVER, addr: request.addr,
+                     word: request.word, tag: tag_next[p], no_wait: 1'b0};
+          reads[p].push_back(record);
+        end
+        tag_next[p]++;
+      end
+    end
+
+    // configuration input
+    cfg_in_valid = 1'b0;
+    cfg_in_data = $urandom;
+    if (cfg_queue.size() > 0) begin
+      cfg_in_valid = cfg_queue[0].valid;
+      if (!cfg_queue[0].valid)
+        void'(cfg_queue.pop_front());
+      else begin
+        cfg_in_data = cfg_queue[0].packet;
+        if (cfg_in_ready) begin
+          packet_t item;
+          item = cfg_queue.pop_front();
+          if (e == reset_release)
+            release_accepts[6] = 1'b1;
+          if (!reset_next)
+            accept_packet(item.packet, x);
+        end
+      end
+    end
+
+    // records no longer needed
+    for (int p = 0; p < 4; p++)
+      while (reads[p].size() > 0 && reads[p][0].accepted < e - 64 &&
+             (reads[p][0].granted >= 0 || reads[p][0].dropped < e - 16))
+        void'(reads[p].pop_front());
+  endfunction
+
+  // ===========================================================================
+  // One cycle
+  // ===========================================================================
+
+  function automatic void step();
+    longint e;
+    e = edge_count;
+    rst_at_edge[e] = rst_n;
+    if (e > 8)
+      rst_at_edge.delete(e - 8);
+    monitor(e);
+    prev_rsp_data = rd_rsp_data;
+    prev_rsp_tag = rd_rsp_tag;
+    prev_cfg_data = cfg_out_data;
+    prev_cfg_valid = cfg_out_valid;
+    prev_known = reset_seen;
+    drive(e);
+    prev_cfg_ready = cfg_out_ready;
+    if (e > cycle_limit) begin
+      fail($sformatf("watchdog, test %s still running after %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Test helpers
+  // ===========================================================================
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic reset_pulse(int low_cycles);
+    @(posedge clk);
+    rst_drive = 1'b0;
+    cycles(low_cycles);
+    rst_drive = 1'b1;
+    cycles(4);
+  endtask
+
+  function automatic bit reads_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (rd_queue[p].size() > 0)
+        return 1'b0;
+      foreach (reads[p][i])
+        if (reads[p][i].granted < 0 && reads[p][i].dropped == NEVER)
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_reads();
+    int guard;
+    guard = 0;
+    while (!reads_idle() && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    cycles(8);
+  endtask
+
+  task automatic wait_writes();
+    while (wr_queue[0].size() > 0 || wr_queue[1].size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_config();
+    int guard;
+    guard = 0;
+    while ((cfg_queue.size() > 0 || cfg_pending.size() > 0) && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000)
+      fail("configuration packets not returned");
+  endtask
+
+  // every queued stripe certainly in the SRAMs
+  task automatic wait_settled();
+    wait_writes();
+    while (model.stripes_waiting(edge_count))
+      @(posedge clk);
+    cycles(2);
+  endtask
+
+  task automatic stop_streams();
+    for (int p = 0; p < 2; p++)
+      wr_stream[p] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 0;
+      rd_word[p] = -1;
+      rd_cells[p].delete();
+    end
+  endtask
+
+  task automatic write_cell(int p, bit [7:0] addr, cell_t data);
+    queue_cell(p, addr, data);
+  endtask
+
+  task automatic idle_beats(int p, int n);
+    beat_t beat;
+    beat = '{valid: 1'b0, first: 1'b0, addr: 8'h00, data: '0};
+    repeat (n) wr_queue[p].push_back(beat);
+  endtask
+
+  task automatic read(int p, bit [7:0] addr, int word);
+    request_t request;
+    request = '{valid: 1'b1, addr: addr, word: 2'(word)};
+    rd_queue[p].push_back(request);
+  endtask
+
+  task automatic read_gap(int p, int n);
+    request_t request;
+    request = '{valid: 1'b0, addr: 8'h00, word: 2'h0};
+    repeat (n) rd_queue[p].push_back(request);
+  endtask
+
+  task automatic send(bit [31:0] data);
+    packet_t item;
+    item = '{valid: 1'b1, packet: data};
+    cfg_queue.push_back(item);
+  endtask
+
+  task automatic cfg_write(int register, bit [15:0] value);
+    send(packet(id_drive, 1'b0, 1'b1, 4'(register), value));
+  endtask
+
+  task automatic cfg_read(int register);
+    send(packet(id_drive, 1'b0, 1'b0, 4'(register), 16'h0000));
+  endtask
+
+  task automatic cfg_read_value(int register, output bit [15:0] value);
+    int count;
+    wait_config();
+    count = cfg_results.size();
+    cfg_read(register);
+    wait_config();
+    value = cfg_results[count][15:0];
+  endtask
+
+  // all six counters, each against its model range
+  task automatic read_counters();
+    for (int k = 4; k <= 9; k++)
+      cfg_read(k);
+    wait_config();
+  endtask
+
+  // fills cells with random stripes on both ports and waits for the commits
+  task automatic prefill(int first, int count);
+    for (int n = 0; n < count; n++)
+      write_cell(n % 2, 8'(first + n), random_cell());
+    wait_settled();
+  endtask
+
+  task automatic start();
+    rst_drive = 1'b0;
+    cycles(4);
+    rst_drive = 1'b1;
+    cycles(4);
+  endtask
+
+  // requests for up to four ports on one at_edge, entry -1 leaves a port idle
+  task automatic read_group(int cell0, int word0, int cell1, int word1, int cell2, int word2, int cell3, int word3);
+    int addr [4];
+    int word [4];
+    addr = '{cell0, cell1, cell2, cell3};
+    word = '{word0, word1, word2, word3};
+    wait_reads();
+    for (int p = 0; p < 4; p++)
+      if (addr[p] >= 0)
+        read(p, 8'(addr[p]), word[p]);
+    wait_reads();
+  endtask
+
+  function automatic longint last_response(int p);
+    return reads[p][reads[p].size() - 1].responded;
+  endfunction
+
+  function automatic longint last_accept(int p);
+    return reads[p][reads[p].size() - 1].accepted;
+  endfunction
+
+  function automatic void figure(string name, real value, bit whole);
+    if (whole)
+      $display("FIGURE %s %0d", name, int'(value));
+    else
+      $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  task automatic measure(int fill, int length);
+    window_from = edge_count + fill;
+    window_to = window_from + length;
+    window_words = 0;
+    for (int p = 0; p < 4; p++)
+      window_port_words[p] = 0;
+    cycles(fill + length + 2);
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  // Both write ports stream, all read ports busy with random cells and words
+  task automatic test_workload();
+    start();
+    prefill(0, 256);
+    if (defer_setting >= 0) begin
+      cfg_write(REG_DEFER, 16'(defer_setting));
+      wait_config();
+      cycles(4);
+    end
+    stall_cycles = 0;
+    stall_measure = 1'b1;
+    wr_stream[0] = 1'b1;
+    wr_stream[1] = 1'b1;
+    for (int p = 0; p < 4; p++)
+      rd_mode[p] = 1;
+    measure(200, 2000);
+    stop_streams();
+    wait_writes();
+    stall_measure = 1'b0;
+    wait_reads();
+    wait_settled();
+    read_counters();
+    figure("stream_read_words_per_cycle", real'(window_words) / real'(window_to - window_from), 0);
+    figure("stream_write_stall_cycles", real'(stall_cycles), 1);
+    $display("workload: %0d + %0d beats, %0d responses, %0d rebuild sets seen", wr_accepts[0], wr_accepts[1],
+             responses[0] + responses[1] + responses[2] + responses[3], sets_covered());
+    if (window_words == 0)
+      fail("workload returned no read words");
+  endtask
+
+  // Four ports on four different data banks, no writes
+  task automatic test_peak();
+    start();
+    prefill(0, 128);
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 1;
+      rd_word[p] = p;
+      for (int c = 0; c < 128; c++)
+        rd_cells[p].push_back(8'(c));
+    end
+    measure(40, 800);
+    stop_streams();
+    wait_reads();
+    read_counters();
+    figure("peak_read_words_per_cycle", real'(window_words) / real'(window_to - window_from), 0);
+  endtask
+
+  // Four ports on one data bank at different cells, no writes
+  task automatic test_conflict();
+    start();
+    prefill(0, 128);
+    for (int w = 0; w < 4; w += 3) begin
+      for (int p = 0; p < 4; p++) begin
+        rd_mode[p] = 1;
+        rd_word[p] = w;
+        rd_cells[p].delete();
+        for (int c = p; c < 128; c += 4)
+          rd_cells[p].push_back(8'(c));
+      end
+      measure(40, 600);
+      stop_streams();
+      wait_reads();
+      if (w == 0)
+        figure("conflict_read_words_per_cycle", real'(window_words) / real'(window_to - window_from), 0);
+      for (int p = 0; p < 4; p++)
+        if (window_port_words[p] == 0)
+          fail($sformatf("read port %0d starved in the conflict window", p));
+    end
+    read_counters();
+  endtask
+
+  // Isolated, paired and back-to-back reads, largest latency of reads served at once
+  task automatic test_latency();
+    start();
+    prefill(0, 64);
+    for (int n = 0; n < 40; n++) begin
+      int p;
+      p = $urandom_range(3);
+      read(p, 8'($urandom_range(63)), $urandom_range(3));
+      wait_reads();
+    end
+    for (int n = 0; n < 60; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        if ($urandom_range(99) < 50)
+          read(p, 8'($urandom_range(63)), $urandom_range(3));
+        read_gap(p, $urandom_range(6));
+      end
+      cycles($urandom_range(1, 6));
+    end
+    wait_reads();
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < 30; n++)
+        read(p, 8'($urandom_range(63)), $urandom_range(3));
+      wait_reads();
+    end
+    // a request that waits returns w cycles later
+    read_group(1, 2, 5, 2, 9, 2, 13, 2);
+    for (int p = 0; p < 4; p++)
+      if (last_response(p) - last_accept(p) != 6 && last_response(p) - last_accept(p) != 7)
+        fail($sformatf("rd%0d latency %0d with one wait cycle at most", p, last_response(p) - last_accept(p)));
+    read_counters();
+    if (no_wait_reads < 100)
+      fail($sformatf("only %0d reads were certain to be served at once", no_wait_reads));
+    figure("read_latency_cycles", real'(latency_max), 1);
+    $display("latency: %0d reads served at once", no_wait_reads);
+  endtask
+
+  function automatic int sets_covered();
+    int count;
+    count = 0;
+    for (int t = 0; t < 4; t++)
+      for (int x = 0; x < 6; x++)
+        count += int'(covered[t][x]);
+    return count;
+  endfunction
+
+  // Every reachable rebuild set, merges on the rebuilt word
+  task automatic test_rebuild();
+    int cells [4];
+    int other;
+    start();
+    prefill(0, 64);
+    for (int t = 0; t < 4; t++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j == t)
+          continue;
+        for (int k = 0; k < 4; k++)
+          cells[k] = $urandom_range(15) * 4 + k;
+        // bank j busy at another addr, so it is the one left out
+        read_group(cells[0], t, cells[1], t, cells[2], j, -1, 0);
+        read_group(-1, 0, cells[1], j, cells[0], t, cells[3], t);
+        // a bank busy at the rebuilt addr stays usable
+        other = 0;
+        while (other == t || other == j)
+          other++;
+        read_group(cells[0], t, cells[1], t, cells[0], j, cells[1], other);
+      end
+      for (int k = 0; k < 4; k++)
+        cells[k] = $urandom_range(15) * 4 + k;
+      // all five sources free, P1 is left out
+      read_group(cells[0], t, cells[1], t, -1, 0, -1, 0);
+      read_group(-1, 0, -1, 0, cells[2], t, cells[3], t);
+      // two ports on the rebuilt word return together
+      read_group(cells[0], t, cells[1], t, cells[1], t, -1, 0);
+      if (last_response(1) != last_response(2) || last_response(0) != last_response(1))
+        fail($sformatf("merged reads of word %0d returned on edges %0d %0d %0d", t, last_response(0),
+             last_response(1), last_response(2)));
+      read_group(cells[2], t, cells[2], t, cells[3], t, cells[3], t);
+      for (int p = 1; p < 4; p++)
+        if (last_response(p) != last_response(0))
+          fail($sformatf("two merged pairs of word %0d did not return together", t));
+    end
+    // every group above is served in one cycle
+    for (int p = 0; p < 4; p++)
+      foreach (reads[p][i])
+        if (reads[p][i].responded - reads[p][i].accepted != 6)
+          fail($sformatf("rd%0d read of a rebuild group took %0d cycles", p, reads[p][i].responded - reads[p][i].accepted));
+    read_counters();
+    figure("rebuild_sets_exercised", real'(sets_covered()), 1);
+    for (int t = 0; t < 4; t++)
+      for (int x = 0; x < 6; x++)
+        if (x != t && x != 4 && !covered[t][x])
+          fail($sformatf("rebuild of D%0d without bank %0d not exercised", t, x));
+  endtask
+
+  // Reads of queued cells, repeated and crossing writes of one addr, clearing overwrite
+  task automatic test_ordering();
+    cell_t  old_data;
+    cell_t  data;
+    longint done;
+    start();
+    prefill(0, 64);
+
+    // reads keep waiting so a stripe stays queued until its deferral limit
+    cfg_write(REG_DEFER, 16'd120);
+    wait_config();
+    cycles(4);
+    for (int p = 1; p < 4; p++) begin
+      rd_mode[p] = 1;
+      for (int c = 16; c < 64; c++)
+        rd_cells[p].push_back(8'(c));
+    end
+    rd_mode[0] = 1;
+    rd_cells[0].push_back(8'd3);
+    cycles(20);
+    old_data = model.newest_data(3);
+    write_cell(0, 8'd3, random_cell());
+    wait_writes();
+    done = edge_count;
+    hold_cell = 3;
+    hold_data = old_data;
+    hold_until = done + 116;
+    cycles(200);
+    hold_cell = -1;
+    if (hold_checked < 50)
+      fail($sformatf("only %0d reads of the queued addr were checked", hold_checked));
+
+    // one port writes one addr twice, then both ports cross on one addr
+    write_cell(0, 8'd4, random_cell());
+    write_cell(0, 8'd4, random_cell());
+    rd_cells[0].push_back(8'd4);
+    wait_writes();
+    write_cell(0, 8'd5, random_cell());
+    idle_beats(1, 1);
+    write_cell(1, 8'd5, random_cell());
+    wait_writes();
+    write_cell(1, 8'd6, random_cell());
+    idle_beats(0, 2);
+    write_cell(0, 8'd6, random_cell());
+    wait_writes();
+    write_cell(0, 8'd7, random_cell());
+    write_cell(1, 8'd7, random_cell());
+    write_cell(0, 8'd8, random_cell());
+    write_cell(1, 8'd8, random_cell());
+    rd_cells[0].push_back(8'd5);
+    rd_cells[0].push_back(8'd6);
+    rd_cells[0].push_back(8'd7);
+    wait_writes();
+    cycles(100);
+    stop_streams();
+    wait_reads();
+    wait_settled();
+
+    // same crossings with idle reads, so the first stripe commits at once
+    cfg_write(REG_DEFER, 16'd0);
+    wait_config();
+    cycles(4);
+    write_cell(0, 8'd9, random_cell());
+    write_cell(0, 8'd9, random_cell());
+    write_cell(1, 8'd10, random_cell());
+    idle_beats(0, 1);
+    write_cell(0, 8'd10, random_cell());
+    write_cell(0, 8'd11, random_cell());
+    write_cell(1, 8'd11, random_cell());
+    for (int n = 0; n < 40; n++)
+      for (int c = 9; c <= 11; c++)
+        read(c % 4, 8'(c), n % 4);
+    wait_writes();
+    wait_reads();
+    wait_settled();
+    for (int c = 4; c <= 11; c++)
+      for (int w = 0; w < 4; w++) begin
+        read(w, 8'(c), w);
+        read((w + 1) % 4, 8'(c + 16), w);
+      end
+    wait_reads();
+
+    // overwrite that clears bits, read direct and rebuilt
+    write_cell(0, 8'd12, '1);
+    wait_settled();
+    for (int w = 0; w < 4; w++)
+      read_group(12, w, 28, w, -1, 0, -1, 0);
+    for (int w = 0; w < 4; w++)
+      data[w] = {8{16'h00FF}} ^ {128{w[0]}};
+    write_cell(1, 8'd12, data);
+    wait_settled();
+    for (int w = 0; w < 4; w++)
+      read_group(12, w, 28, w, 29, w, -1, 0);
+    write_cell(0, 8'd12, '0);
+    wait_settled();
+    for (int w = 0; w < 4; w++)
+      read_group(12, w, 28, w, 29, w, 12, w);
+
+    // reads racing the commit of their addr
+    for (int n = 0; n < 8; n++) begin
+      write_cell(n % 2, 8'(13 + n % 3), random_cell());
+      for (int k = 0; k < 12; k++)
+        read(k % 4, 8'(13 + n % 3), k % 4);
+      wait_writes();
+      wait_reads();
+    end
+    read_counters();
+  endtask
+
+  // Resets in mid-traffic and in mid-addr, accesses in the first cycle after each
+  task automatic test_reset();
+    bit [15:0] value;
+    cell_t     data;
+    start();
+    prefill(0, 64);
+    for (int c = 0; c < 64; c++)
+      wr_cells.push_back(8'(c));
+
+    // configuration away from reset values
+    cfg_write(REG_WEIGHT, 16'h2341);
+    cfg_write(REG_DEFER, 16'h0080);
+    wait_config();
+
+    for (int round = 0; round < 3; round++) begin
+      wr_stream[0] = 1'b1;
+      wr_stream[1] = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        rd_mode[p] = 1;
+        for (int c = 0; c < 64; c++)
+          rd_cells[p].push_back(8'(c));
+      end
+      cycles(150 + 7 * round);
+      @(posedge clk);
+      rst_drive = 1'b0;
+      cycles(3);
+      // offered through reset, accepted on the first edge after it
+      send(packet(id_drive, 1'b0, 1'b0, 4'(REG_INSTANCE), 16'h0000));
+      if (round == 1) begin
+        wr_stream[0] = 1'b0;
+        wr_stream[1] = 1'b0;
+        wr_queue[0].delete();
+        wr_queue[1].delete();
+        write_cell(0, 8'd40, random_cell());
+        write_cell(1, 8'd41, random_cell());
+      end
+      cycles(round + 1);
+      rst_drive = 1'b1;
+      cycles(8);
+      if (release_accepts != 7'h7F)
+        fail($sformatf("transfers on the first edge after reset, cfg rd3-rd0 wr1-wr0: %b", release_accepts));
+      cycles(60);
+      stop_streams();
+      wait_writes();
+      wait_reads();
+      wait_config();
+      wait_settled();
+      cfg_read_value(REG_WEIGHT, value);
+      if (value != 16'h1111)
+        fail($sformatf("RD_WEIGHT %h after reset", value));
+      cfg_read_value(REG_DEFER, value);
+      if (value != 16'h0020)
+        fail($sformatf("WR_DEFER %h after reset", value));
+      read_counters();
+      cfg_write(REG_WEIGHT, 16'h2341);
+      cfg_write(REG_DEFER, 16'h0080);
+      wait_config();
+    end
+    wr_cells.delete();
+
+    // reset between beats 1 and 2, the rest of the addr arrives after it
+    wait_settled();
+    data = random_cell();
+    write_cell(0, 8'd20, data);
+    void'(wr_queue[0].pop_back());
+    void'(wr_queue[0].pop_back());
+    wait_writes();
+    rst_drive = 1'b0;
+    cycles(3);
+    wr_queue[0].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: data[2]});
+    wr_queue[0].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: data[3]});
+    write_cell(0, 8'd21, random_cell());
+    write_cell(1, 8'd22, random_cell());
+    cycles(3);
+    rst_drive = 1'b1;
+    cycles(8);
+    if (release_accepts[1:0] != 2'b11)
+      fail("write beats not taken on the first edge after reset");
+    wait_writes();
+    wait_settled();
+    for (int w = 0; w < 4; w++)
+      read_group(20, w, 21, w, 22, w, 1, w);
+    cfg_read_value(8, value);
+    if (value != 16'd2)
+      fail($sformatf("WR0_DROPPED %0d after a reset in mid-addr, expected 2", value));
+
+    // ingress restarts in mid-addr
+    data = random_cell();
+    write_cell(1, 8'd23, data);
+    void'(wr_queue[1].pop_back());
+    void'(wr_queue[1].pop_back());
+    write_cell(1, 8'd24, random_cell());
+    idle_beats(1, 3);
+    wr_queue[1].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd25, data: random_word()});
+    write_cell(1, 8'd26, random_cell());
+    wait_settled();
+    for (int w = 0; w < 4; w++)
+      read_group(23, w, 24, w, 26, w, 2, w);
+    cfg_read_value(9, value);
+    if (value != 16'd2)
+      fail($sformatf("WR1_DROPPED %0d after an ingress restart, expected 2", value));
+
+    // one-cycle pulse with stripes queued behind reads
+    cfg_write(REG_DEFER, 16'd200);
+    wait_config();
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 1;
+      for (int c = 0; c < 64; c++)
+        rd_cells[p].push_back(8'(c));
+    end
+    cycles(10);
+    write_cell(0, 8'd30, random_cell());
+    write_cell(1, 8'd31, random_cell());
+    write_cell(0, 8'd32, random_cell());
+    wait_writes();
+    cycles(20);
+    reset_pulse(1);
+    cycles(40);
+    stop_streams();
+    wait_reads();
+    for (int w = 0; w < 4; w++)
+      read_group(30, w, 31, w, 32, w, 33, w);
+    read_counters();
+  endtask
+
+  // ID chain, registers, counters, deferral limit and weights
+  task automatic test_config();
+    bit [15:0] value;
+    longint    from;
+    int        share [4];
+    cell_t     old_data;
+    start();
+    prefill(0, 64);
+
+    // IDs down the chain
+    for (int i = 0; i < 4; i++) begin
+      bit [5:0] ids [4];
+      ids = '{6'd0, 6'd62, 6'd63, 6'd17};
+      id_drive = ids[i];
+      cycles(4);
+      cfg_read_value(REG_INSTANCE, value);
+      if (value != {10'h000, ids[i]})
+        fail($sformatf("INSTANCE %h with cfg_id_in %0d", value, ids[i]));
+    end
+
+    // reset values and register access
+    for (int k = 0; k < 16; k++)
+      cfg_read(k);
+    cfg_write(REG_WEIGHT, 16'h5A3C);
+    cfg_write(REG_DEFER, 16'hABCD);
+    cfg_write(REG_INSTANCE, 16'h003F);
+    for (int k = 0; k < 3; k++)
+      cfg_read(k);
+    for (int k = 10; k < 16; k++)
+      send(packet(id_drive, 1'b0, 1'b1, 4'(k), 16'hFFFF));
+    send(packet(id_drive, 1'b0, 1'b1, 4'h3, 16'h1234));
+    for (int k = 0; k < 3; k++)
+      cfg_read(k);
+    wait_config();
+
+    // packets for other copies, already done, or with the spare bits set
+    send(packet(id_drive + 6'd1, 1'b0, 1'b1, 4'(REG_WEIGHT), 16'h0000));
+    send(packet(id_drive - 6'd1, 1'b0, 1'b0, 4'(REG_DEFER), 16'h7777));
+    send(packet(id_drive, 1'b1, 1'b1, 4'(REG_WEIGHT), 16'h0000));
+    send(packet(id_drive, 1'b1, 1'b0, 4'(REG_DEFER), 16'h5555));
+    send(packet(id_drive, 1'b0, 1'b0, 4'(REG_WEIGHT), 16'h0000) | 32'h0007_0000);
+    send(packet(id_drive, 1'b0, 1'b1, 4'(REG_DEFER), 16'h0040) | 32'h0005_0000);
+    send(packet(id_drive + 6'd9, 1'b0, 1'b0, 4'h6, 16'hBEEF) | 32'h0008_0000);
+    for (int k = 0; k < 3; k++)
+      cfg_read(k);
+    wait_config();
+
+    // back-pressure from the copy below
+    cfg_backpressure = 70;
+    for (int n = 0; n < 60; n++) begin
+      int register;
+      register = $urandom_range(15);
+      if ($urandom_range(3) == 0 && register < 2)
+        cfg_write(register, 16'($urandom));
+      else
+        send(packet(($urandom_range(3) == 0) ? 6'($urandom) : id_drive, 1'($urandom_range(7) == 0), 1'b0,
+                    4'(register), 16'($urandom)));
+    end
+    wait_config();
+    cfg_backpressure = 0;
+    cfg_write(REG_WEIGHT, 16'h1111);
+    cfg_write(REG_DEFER, 16'h0020);
+    wait_config();
+
+    // counters count, hold and clear
+    read_group(1, 0, 5, 0, 9, 0, -1, 0);
+    read_group(2, 1, 6, 1, 6, 1, 3, 2);
+    idle_beats(0, 1);
+    wr_queue[0].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: '0});
+    wr_queue[1].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: '0});
+    wr_queue[1].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: '0});
+    wait_writes();
+    read_counters();
+    for (int k = 4; k <= 9; k++)
+      cfg_write(k, 16'($urandom));
+    read_counters();
+    read_group(7, 3, 11, 3, -1, 0, -1, 0);
+    read_counters();
+
+    // deferral limit 255, a queued stripe stays invisible behind waiting reads
+    cfg_write(REG_DEFER, 16'd255);
+    wait_config();
+    cycles(4);
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 1;
+      for (int c = 32; c < 64; c++)
+        rd_cells[p].push_back(8'(c));
+    end
+    rd_cells[0].delete();
+    rd_cells[0].push_back(8'd40);
+    cycles(10);
+    old_data = model.newest_data(40);
+    write_cell(1, 8'd40, random_cell());
+    wait_writes();
+    hold_cell = 40;
+    hold_data = old_data;
+    hold_until = edge_count + 250;
+    hold_checked = 0;
+    cycles(300);
+    hold_cell = -1;
+    if (hold_checked < 100)
+      fail($sformatf("only %0d reads checked against the deferral limit", hold_checked));
+
+    // deferral limit 0 under the same load, the bench's window closes after 2D + 2
+    cfg_write(REG_DEFER, 16'd0);
+    wait_config();
+    cycles(4);
+    for (int n = 0; n < 6; n++) begin
+      write_cell(n % 2, 8'd40, random_cell());
+      wait_writes();
+      cycles(12);
+    end
+
+    // weights, four ports on one bank at different cells
+    for (int round = 0; round < 4; round++) begin
+      bit [15:0] weights [4];
+      weights = '{16'h1111, 16'h1114, 16'h1110, 16'h0000};
+      cfg_write(REG_WEIGHT, 16'h1111);
+      wait_config();
+      stop_streams();
+      wait_reads();
+      cfg_write(REG_WEIGHT, weights[round]);
+      wait_config();
+      cycles(4);
+      for (int p = 0; p < 4; p++) begin
+        rd_mode[p] = 1;
+        rd_word[p] = 1;
+        for (int c = p; c < 64; c += 4)
+          rd_cells[p].push_back(8'(c));
+      end
+      measure(20, 300);
+      for (int p = 0; p < 4; p++)
+        share[p] = int'(window_port_words[p]);
+      $display("weights %h: port shares %0d %0d %0d %0d", weights[round], share[0], share[1], share[2], share[3]);
+      case (round)
+        0: if (share[0] < 130 || share[2] < 130)
+             fail("equal weights gave unequal shares");
+        1: if (share[0] < 2 * share[2] || share[2] == 0)
+             fail("weight 4 on port 0 had no effect");
+        2: if (2 * share[0] > share[2] + 10 || share[0] == 0)
+             fail("weight 0 on port 0 had no effect");
+        3: begin
+          int starved;
+          starved = 0;
+          for (int p = 0; p < 4; p++)
+            starved += (share[p] == 0);
+          if (starved != 2)
+            fail("all weights 0 did not hold the priority in place");
+        end
+      endcase
+    end
+    cfg_write(REG_WEIGHT, 16'h1111);
+    wait_config();
+    stop_streams();
+    wait_reads();
+    read_counters();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    int failures;
+    edge_count = 0;
+    errors = 0;
+    rst_drive = 1'b0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    wr_valid = '0;
+    wr_first = '0;
+    wr_addr = '0;
+    wr_data = '0;
+    rd_req_valid = '0;
+    rd_req_addr = '0;
+    rd_req_word = '0;
+    rd_req_tag = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b1;
+    id_drive = 6'd13;
+    cfg_id_in = id_drive;
+    hold_cell = -1;
+    reset_first_edge = 0;
+    reset_release = 0;
+    window_from = -1;
+    window_to = -1;
+    cycle_limit = MAX_CYCLES;
+    weight_shadow = 16'h1111;
+    defer_shadow = 8'(DEFER_RESET);
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 0;
+      rd_word[p] = -1;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("depth=%d", depth))
+      depth = 2;
+    if (!$value$plusargs("defer=%d", defer_setting))
+      defer_setting = -1;
+    void'($urandom(seed));
+    model = new(depth);
+
+    failures = check_code(4);
+    if (failures != 0)
+      fail($sformatf("reference model code check found %0d faults", failures));
+
+    case (test_name)
+      "workload": test_workload();
+      "peak":     test_peak();
+      "conflict": test_conflict();
+      "latency":  test_latency();
+      "rebuild":  test_rebuild();
+      "ordering": test_ordering();
+      "reset":    test_reset();
+      "config":   test_config();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(10);
+    $display("test %s: %0d cycles, %0d resets", test_name, edge_count, reset_windows);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
