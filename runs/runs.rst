@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs of lhotse_sbuf
+.. ===========================================================================
+
+=================
+Lhotse-SBUF Runs
+=================
+
+1. Run table
+============
+
+Each row is one run of the flow at 8 threads on the full design. Timing is
+setup at SS and hold at FF from the flow's own reports, with ideal clocks
+before the clock tree. Area counts standard cells and the six SRAMs. The
+records named in the last column give the tool's lines and the decision that
+followed.
+
+.. table:: Flow runs
+
+   =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
+   Run    Design                          Stage        WNS (ps)  TNS (ps)   Hold      Overflow  DRC   Cells   Area (um2)  Record
+   =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
+   S1     RTL ba308ba, depth 1            synthesis    n/a       n/a        n/a       n/a       n/a   31,334  12,510      synth_depth.rst
+   S2     RTL ba308ba, depth 2            synthesis    n/a       n/a        n/a       n/a       n/a   36,062  13,117      synth_depth.rst
+   S3     RTL ba308ba, depth 3            synthesis    n/a       n/a        n/a       n/a       n/a   42,217  13,880      synth_depth.rst
+   P1     RTL ba308ba, depth 2            placement    +16.5     0          n/a       n/a       n/a   35,978  13,846      place_depth3.rst
+   P2     RTL 3d88571, depth 3            placement    +4.0      0          -7.5      n/a       n/a   42,342  14,675      place_depth3.rst
+   =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
