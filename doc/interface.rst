@@ -133,6 +133,12 @@ later than edge T + L + 2D + 2, where T is the edge that accepted its last beat,
 L is the deferral limit (register ``WR_DEFER``) and D is the queue depth. It is
 never committed before edge T + 2.
 
+A stripe becomes due on edge T + L, or earlier when its queue is full. While a
+read request waits on some read port in every cycle, a commit is granted only
+for a due stripe. A lone stripe that completes on edge T in such traffic, with
+no other stripe due, is therefore written exactly on edge T + L + 2, and reads
+whose bank access comes earlier return the old contents.
+
 A read returns the data of the last stripe for its cell committed before its
 bank access. When a stripe completes, every older stripe for the same cell that
 still waits in either queue, and has not been granted, is removed and is never

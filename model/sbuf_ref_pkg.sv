@@ -35,175 +35,7 @@ package sbuf_ref_pkg;
   localparam int     BANKS        = 6;
 
   // ===========================================================================
-  // GF(2^8) with x^8 + x^4 + x^3 + x^2 + 1
-  // ===========================================================================
-
-  function automatic bit [7:0] gf_mul(bit [7:0] a, bit [7:0] b);
-    bit [7:0] result;
-    bit [7:0] shifted;
-    result = 8'h00;
-    shifted = a;
-    for (int i = 0; i < 8; i++) begin
-      if (b[i])
-        result ^= shifted;
-      shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1D : 8'h00);
-    end
-    return result;
-  endfunction
-
-  function automatic bit [7:0] gf_inv(bit [7:0] a);
-    for (int x = 1; x < 256; x++)
-      if (gf_mul(a, 8'(x)) == 8'h01)
-        return 8'(x);
-    return 8'h00;
-  endfunction
-
-  function automatic bit [14:0] clmul(bit [7:0] a, bit [7:0] b);
-    bit [14:0] result;
-    result = '0;
-    for (int i = 0; i < 8; i++)
-      if (b[i])
-        result ^= 15'(a) << i;
-    return result;
-  endfunction
-
-  function automatic bit [7:0] gf_reduce(bit [14:0] value);
-    for (int i = 14; i >= 8; i--)
-      if (value[i])
-        value ^= 15'h11D << (i - 8);
-    return value[7:0];
-  endfunction
-
-  // ===========================================================================
-  // Generator matrix and encoder
-  // ===========================================================================
-
-  // Entry of G = [I | P] for data row i and bank k (D0 D1 D2 D3 P0 P1)
-  function automatic bit [7:0] generator(int i, int k);
-    if (k < 4)
-      return (i == k) ? 8'h01 : 8'h00;
-    if (k == 4)
-      return 8'h01;
-    return 8'(1 << i);
-  endfunction
-
-  function automatic stripe_t encode(cell_t data);
-    stripe_t banks;
-    for (int k = 0; k < BANKS; k++)
-      for (int lane = 0; lane < 16; lane++) begin
-        bit [7:0] total;
-        total = 8'h00;
-        for (int i = 0; i < 4; i++)
-          total ^= gf_mul(data[i][8*lane +: 8], generator(i, k));
-        banks[k][8*lane +: 8] = total;
-      end
-    return banks;
-  endfunction
-
-  // ===========================================================================
-  // Rebuild by solving the four-bank system
-  // ===========================================================================
-
-  // Gauss-Jordan inversion, returns 0 when the matrix is singular
-  function automatic bit invert(matrix_t m, output matrix_t inverse);
-    matrix_t work;
-    work = m;
-    inverse = '0;
-    for (int i = 0; i < 4; i++)
-      inverse[i][i] = 8'h01;
-
-    for (int col = 0; col < 4; col++) begin
-      int pivot;
-      bit [7:0] scale;
-      pivot = -1;
-      for (int row = col; row < 4; row++)
-        if (pivot < 0 && work[row][col] != 0)
-          pivot = row;
-      if (pivot < 0)
-        return 1'b0;
-
-      if (pivot != col) begin
-        bit [3:0][7:0] swap;
-        swap = work[col];
-        work[col] = work[pivot];
-        work[pivot] = swap;
-        swap = inverse[col];
-        inverse[col] = inverse[pivot];
-        inverse[pivot] = swap;
-      end
-
-      scale = gf_inv(work[col][col]);
-      for (int j = 0; j < 4; j++) begin
-        work[col][j] = gf_mul(work[col][j], scale);
-        inverse[col][j] = gf_mul(inverse[col][j], scale);
-      end
-
-      for (int row = 0; row < 4; row++)
-        if (row != col && work[row][col] != 0) begin
-          bit [7:0] factor;
-          factor = work[row][col];
-          for (int j = 0; j < 4; j++) begin
-            work[row][j] ^= gf_mul(factor, work[col][j]);
-            inverse[row][j] ^= gf_mul(factor, inverse[col][j]);
-          end
-        end
-    end
-    return 1'b1;
-  endfunction
-
-  // Banks b = d M with M[i][j] = G[i][source j], so d = b M^-1
-  function automatic bit solve_banks(bit [5:0] sources, int target, output coeff_t coeff);
-    int      bank_of [4];
-    int      count;
-    matrix_t m;
-    matrix_t inverse;
-    coeff = '0;
-    count = 0;
-    for (int k = 0; k < BANKS; k++)
-      if (sources[k]) begin
-        if (count < 4)
-          bank_of[count] = k;
-        count++;
-      end
-    if (count != 4)
-      return 1'b0;
-
-    for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 4; j++)
-        m[i][j] = generator(i, bank_of[j]);
-    if (!invert(m, inverse))
-      return 1'b0;
-
-    for (int j = 0; j < 4; j++)
-      coeff[bank_of[j]] = inverse[j][target];
-    return 1'b1;
-  endfunction
-
-  function automatic coeff_t rebuild_coeff(int target, int left_out);
-    coeff_t coeff;
-    bit [5:0] sources;
-    sources = 6'b111111;
-    sources[target] = 1'b0;
-    sources[left_out] = 1'b0;
-    void'(solve_banks(sources, target, coeff));
-    return coeff;
-  endfunction
-
-  // Products summed as 15-bit polynomials, one reduction per lane
-  function automatic word_t rebuild(stripe_t banks, coeff_t coeff);
-    word_t result;
-    for (int lane = 0; lane < 16; lane++) begin
-      bit [14:0] total;
-      total = '0;
-      for (int k = 0; k < BANKS; k++)
-        total ^= clmul(coeff[k], banks[k][8*lane +: 8]);
-      result[8*lane +: 8] = gf_reduce(total);
-    end
-    return result;
-  endfunction
-
-  // ===========================================================================
-  // Coefficient table as printed, D0 in the top byte
+  // Printed rebuild coefficients, D0 in the top byte
   // ===========================================================================
 
   localparam bit [47:0] PRINTED_COEFF [4][5] = '{
@@ -213,135 +45,297 @@ package sbuf_ref_pkg;
     '{48'h00ba_d300_9d9d, 48'h7a00_f400_a7dd, 48'hc98e_0000_f43d, 48'had47_8e00_00ad, 48'h0101_0100_0100}
   };
 
-  function automatic coeff_t printed_coeff(int target, int left_out);
-    coeff_t coeff;
-    int index;
-    index = (left_out < target) ? left_out : left_out - 1;
-    for (int k = 0; k < BANKS; k++)
-      coeff[k] = PRINTED_COEFF[target][index][8*(5 - k) +: 8];
-    return coeff;
-  endfunction
+  // Static methods keep the arithmetic out of line, because Verilator inlines
+  // and unrolls package functions into every caller
+  class sbuf_code;
 
-  // ===========================================================================
-  // Start-up checks of the code
-  // ===========================================================================
-
-  // Returns the number of failures, each reported with $display
-  function automatic int check_code(int trials);
-    int failures;
-    failures = 0;
-
-    // every four-bank subset is invertible
-    for (int s = 0; s < 64; s++) begin
-      bit [5:0] sources;
-      coeff_t   coeff;
-      sources = 6'(s);
-      if ($countones(sources) != 4)
-        continue;
-      for (int t = 0; t < 4; t++)
-        if (!solve_banks(sources, t, coeff)) begin
-          $display("MODEL: bank subset %b is singular", sources);
-          failures++;
-        end
-    end
-
-    // solved coefficients against the printed table
-    for (int t = 0; t < 4; t++)
-      for (int x = 0; x < BANKS; x++) begin
-        if (x == t)
-          continue;
-        if (rebuild_coeff(t, x) != printed_coeff(t, x)) begin
-          $display("MODEL: target D%0d without bank %0d solves to %h, table has %h",
-                   t, x, rebuild_coeff(t, x), printed_coeff(t, x));
-          failures++;
-        end
+    // GF(2^8) with x^8 + x^4 + x^3 + x^2 + 1
+    static function bit [7:0] gf_mul(bit [7:0] a, bit [7:0] b);
+      bit [7:0] result;
+      bit [7:0] shifted;
+      result = 8'h00;
+      shifted = a;
+      for (int i = 0; i < 8; i++) begin
+        if (b[i])
+          result ^= shifted;
+        shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1D : 8'h00);
       end
+      return result;
+    endfunction
 
-    // random stripes rebuilt from every subset
-    for (int n = 0; n < trials; n++) begin
-      cell_t   data;
+    static function bit [7:0] gf_inv(bit [7:0] a);
+      for (int x = 1; x < 256; x++)
+        if (gf_mul(a, 8'(x)) == 8'h01)
+          return 8'(x);
+      return 8'h00;
+    endfunction
+
+    static function bit [14:0] clmul(bit [7:0] a, bit [7:0] b);
+      bit [14:0] result;
+      result = '0;
+      for (int i = 0; i < 8; i++)
+        if (b[i])
+          result ^= 15'(a) << i;
+      return result;
+    endfunction
+
+    static function bit [7:0] gf_reduce(bit [14:0] value);
+      for (int i = 14; i >= 8; i--)
+        if (value[i])
+          value ^= 15'h11D << (i - 8);
+      return value[7:0];
+    endfunction
+
+    // Generator matrix and encoder
+
+    // Entry of G = [I | P] for data row i and bank k (D0 D1 D2 D3 P0 P1)
+    static function bit [7:0] generator(int i, int k);
+      if (k < 4)
+        return (i == k) ? 8'h01 : 8'h00;
+      if (k == 4)
+        return 8'h01;
+      return 8'(1 << i);
+    endfunction
+
+    static function stripe_t encode(cell_t data);
       stripe_t banks;
+      for (int k = 0; k < BANKS; k++)
+        for (int lane = 0; lane < 16; lane++) begin
+          bit [7:0] total;
+          total = 8'h00;
+          for (int i = 0; i < 4; i++)
+            total ^= gf_mul(data[i][8*lane +: 8], generator(i, k));
+          banks[k][8*lane +: 8] = total;
+        end
+      return banks;
+    endfunction
+
+    // Rebuild by solving the four-bank system
+
+    // Gauss-Jordan inversion, returns 0 when the matrix is singular
+    static function bit invert(matrix_t m, output matrix_t inverse);
+      matrix_t work;
+      work = m;
+      inverse = '0;
       for (int i = 0; i < 4; i++)
-        data[i] = {$urandom, $urandom, $urandom, $urandom};
-      if (n == 0)
-        data = '1;
-      banks = encode(data);
+        inverse[i][i] = 8'h01;
+
+      for (int col = 0; col < 4; col++) begin
+        int pivot;
+        bit [7:0] scale;
+        pivot = -1;
+        for (int row = col; row < 4; row++)
+          if (pivot < 0 && work[row][col] != 0)
+            pivot = row;
+        if (pivot < 0)
+          return 1'b0;
+
+        if (pivot != col) begin
+          bit [3:0][7:0] swap;
+          swap = work[col];
+          work[col] = work[pivot];
+          work[pivot] = swap;
+          swap = inverse[col];
+          inverse[col] = inverse[pivot];
+          inverse[pivot] = swap;
+        end
+
+        scale = gf_inv(work[col][col]);
+        for (int j = 0; j < 4; j++) begin
+          work[col][j] = gf_mul(work[col][j], scale);
+          inverse[col][j] = gf_mul(inverse[col][j], scale);
+        end
+
+        for (int row = 0; row < 4; row++)
+          if (row != col && work[row][col] != 0) begin
+            bit [7:0] factor;
+            factor = work[row][col];
+            for (int j = 0; j < 4; j++) begin
+              work[row][j] ^= gf_mul(factor, work[col][j]);
+              inverse[row][j] ^= gf_mul(factor, inverse[col][j]);
+            end
+          end
+      end
+      return 1'b1;
+    endfunction
+
+    // Banks b = d M with M[i][j] = G[i][source j], so d = b M^-1
+    static function bit solve_banks(bit [5:0] sources, int target, output coeff_t coeff);
+      int      bank_of [4];
+      int      count;
+      matrix_t m;
+      matrix_t inverse;
+      coeff = '0;
+      count = 0;
+      for (int k = 0; k < BANKS; k++)
+        if (sources[k]) begin
+          if (count < 4)
+            bank_of[count] = k;
+          count++;
+        end
+      if (count != 4)
+        return 1'b0;
+
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++)
+          m[i][j] = generator(i, bank_of[j]);
+      if (!invert(m, inverse))
+        return 1'b0;
+
+      for (int j = 0; j < 4; j++)
+        coeff[bank_of[j]] = inverse[j][target];
+      return 1'b1;
+    endfunction
+
+    static function coeff_t rebuild_coeff(int target, int left_out);
+      coeff_t coeff;
+      bit [5:0] sources;
+      sources = 6'b111111;
+      sources[target] = 1'b0;
+      sources[left_out] = 1'b0;
+      void'(solve_banks(sources, target, coeff));
+      return coeff;
+    endfunction
+
+    // Products summed as 15-bit polynomials, one reduction per lane
+    static function word_t rebuild(stripe_t banks, coeff_t coeff);
+      word_t result;
+      for (int lane = 0; lane < 16; lane++) begin
+        bit [14:0] total;
+        total = '0;
+        for (int k = 0; k < BANKS; k++)
+          total ^= clmul(coeff[k], banks[k][8*lane +: 8]);
+        result[8*lane +: 8] = gf_reduce(total);
+      end
+      return result;
+    endfunction
+
+    static function coeff_t printed_coeff(int target, int left_out);
+      coeff_t coeff;
+      int index;
+      index = (left_out < target) ? left_out : left_out - 1;
+      for (int k = 0; k < BANKS; k++)
+        coeff[k] = PRINTED_COEFF[target][index][8*(5 - k) +: 8];
+      return coeff;
+    endfunction
+
+    // Start-up checks of the code
+
+    // Returns the number of failures, each reported with $display
+    static function int check_code(int trials);
+      int failures;
+      failures = 0;
+
+      // every four-bank subset is invertible
       for (int s = 0; s < 64; s++) begin
         bit [5:0] sources;
         coeff_t   coeff;
         sources = 6'(s);
         if ($countones(sources) != 4)
           continue;
-        for (int t = 0; t < 4; t++) begin
-          void'(solve_banks(sources, t, coeff));
-          if (rebuild(banks, coeff) != data[t]) begin
-            $display("MODEL: D%0d not rebuilt from banks %b", t, sources);
+        for (int t = 0; t < 4; t++)
+          if (!solve_banks(sources, t, coeff)) begin
+            $display("MODEL: bank subset %b is singular", sources);
+            failures++;
+          end
+      end
+
+      // solved coefficients against the printed table
+      for (int t = 0; t < 4; t++)
+        for (int x = 0; x < BANKS; x++) begin
+          if (x == t)
+            continue;
+          if (rebuild_coeff(t, x) != printed_coeff(t, x)) begin
+            $display("MODEL: target D%0d without bank %0d solves to %h, table has %h",
+                     t, x, rebuild_coeff(t, x), printed_coeff(t, x));
             failures++;
           end
         end
-      end
-    end
-    return failures;
-  endfunction
 
-  // ===========================================================================
-  // Read grants of one cycle for one priority order
-  // ===========================================================================
-
-  function automatic grant_t read_grants(heads_t heads, int top);
-    grant_t   grant;
-    bit [3:0] bank_taken;
-    bit [3:0][7:0] bank_cell;
-    grant = '0;
-    bank_taken = '0;
-    bank_cell = '0;
-
-    // step 1, data banks
-    for (int n = 0; n < 4; n++) begin
-      int p;
-      p = (top + n) % 4;
-      if (!heads[p].valid)
-        continue;
-      if (!bank_taken[heads[p].word]) begin
-        bank_taken[heads[p].word] = 1'b1;
-        bank_cell[heads[p].word] = heads[p].addr;
-        grant.served[p] = 1'b1;
-      end else if (bank_cell[heads[p].word] == heads[p].addr)
-        grant.served[p] = 1'b1;
-    end
-
-    // step 2, one rebuild
-    for (int n = 0; n < 4; n++) begin
-      int p;
-      int usable;
-      int unusable_bank;
-      p = (top + n) % 4;
-      if (!heads[p].valid || grant.served[p] || grant.rebuild)
-        continue;
-      usable = 2;
-      unusable_bank = -1;
-      for (int k = 0; k < 4; k++) begin
-        if (k == heads[p].word)
-          continue;
-        if (!bank_taken[k] || bank_cell[k] == heads[p].addr)
-          usable++;
-        else
-          unusable_bank = k;
-      end
-      if (usable < 4)
-        continue;
-      grant.rebuild = 1'b1;
-      grant.target = 3'(heads[p].word);
-      grant.left_out = (usable == 5) ? 3'd5 : 3'(unusable_bank);
-      for (int q = 0; q < 4; q++)
-        if (heads[q].valid && !grant.served[q] && heads[q].addr == heads[p].addr &&
-            heads[q].word == heads[p].word) begin
-          grant.served[q] = 1'b1;
-          grant.rebuilt[q] = 1'b1;
+      // random stripes rebuilt from every subset
+      for (int n = 0; n < trials; n++) begin
+        cell_t   data;
+        stripe_t banks;
+        for (int i = 0; i < 4; i++)
+          data[i] = {$urandom, $urandom, $urandom, $urandom};
+        if (n == 0)
+          data = '1;
+        banks = encode(data);
+        for (int s = 0; s < 64; s++) begin
+          bit [5:0] sources;
+          coeff_t   coeff;
+          sources = 6'(s);
+          if ($countones(sources) != 4)
+            continue;
+          for (int t = 0; t < 4; t++) begin
+            void'(solve_banks(sources, t, coeff));
+            if (rebuild(banks, coeff) != data[t]) begin
+              $display("MODEL: D%0d not rebuilt from banks %b", t, sources);
+              failures++;
+            end
+          end
         end
-    end
-    return grant;
-  endfunction
+      end
+      return failures;
+    endfunction
+
+    // Read grants of one cycle for one priority order
+    static function grant_t read_grants(heads_t heads, int top);
+      grant_t   grant;
+      bit [3:0] bank_taken;
+      bit [3:0][7:0] bank_cell;
+      grant = '0;
+      bank_taken = '0;
+      bank_cell = '0;
+
+      // step 1, data banks
+      for (int n = 0; n < 4; n++) begin
+        int p;
+        p = (top + n) % 4;
+        if (!heads[p].valid)
+          continue;
+        if (!bank_taken[heads[p].word]) begin
+          bank_taken[heads[p].word] = 1'b1;
+          bank_cell[heads[p].word] = heads[p].addr;
+          grant.served[p] = 1'b1;
+        end else if (bank_cell[heads[p].word] == heads[p].addr)
+          grant.served[p] = 1'b1;
+      end
+
+      // step 2, one rebuild
+      for (int n = 0; n < 4; n++) begin
+        int p;
+        int usable;
+        int unusable_bank;
+        p = (top + n) % 4;
+        if (!heads[p].valid || grant.served[p] || grant.rebuild)
+          continue;
+        usable = 2;
+        unusable_bank = -1;
+        for (int k = 0; k < 4; k++) begin
+          if (k == heads[p].word)
+            continue;
+          if (!bank_taken[k] || bank_cell[k] == heads[p].addr)
+            usable++;
+          else
+            unusable_bank = k;
+        end
+        if (usable < 4)
+          continue;
+        grant.rebuild = 1'b1;
+        grant.target = 3'(heads[p].word);
+        grant.left_out = (usable == 5) ? 3'd5 : 3'(unusable_bank);
+        for (int q = 0; q < 4; q++)
+          if (heads[q].valid && !grant.served[q] && heads[q].addr == heads[p].addr &&
+              heads[q].word == heads[p].word) begin
+            grant.served[q] = 1'b1;
+            grant.rebuilt[q] = 1'b1;
+          end
+      end
+      return grant;
+    endfunction
+
+  endclass
 
   // ===========================================================================
   // Expected contents and commit windows

@@ -14,7 +14,7 @@ module lhotse_sbuf_tb;
   localparam int REG_WEIGHT   = 4'h0;
   localparam int REG_DEFER    = 4'h1;
   localparam int REG_INSTANCE = 4'h2;
-  localparam int MAX_CYCLES   = 40000;
+  localparam int MAX_CYCLES   = 10000;
   localparam int READ_TIMEOUT = 600;
 
   string  test_name;
@@ -228,8 +228,8 @@ module lhotse_sbuf_tb;
   bit [15:0]   weight_shadow;
   bit [7:0]    defer_shadow;
   count_event_t count_events [8][$];
-  longint      clear_first [6];
-  longint      clear_last [6];
+  longint      clear_first [8];
+  longint      clear_last [8];
 
   // previous cycle
   logic [3:0][127:0] prev_rsp_data;
@@ -414,7 +414,7 @@ module lhotse_sbuf_tb;
     always_served = 4'hF;
     same_set = 1'b1;
     for (int top = 0; top < 4; top++) begin
-      grants[top] = read_grants(heads, top);
+      grants[top] = sbuf_code::read_grants(heads, top);
       always_served &= grants[top].served;
       if (grants[top].served == served) begin
         if (consistent && (matched_grant.rebuild != grants[top].rebuild || matched_grant.target != grants[top].target ||
@@ -599,12 +599,26 @@ module lhotse_sbuf_tb;
   endfunction
 
   // ===========================================================================
-  // Stream generators
+  // Random data
   // ===========================================================================
 
-  function automatic word_t random_word();
-    return {$urandom, $urandom, $urandom, $urandom};
-  endfunction
+  // Kept in a class so that Verilator calls it rather than inlining it at every use
+  class random_data;
+    static function word_t word();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    static function cell_t stripe();
+      cell_t data;
+      for (int w = 0; w < 4; w++)
+        data[w] = word();
+      return data;
+    endfunction
+  endclass
+
+  // ===========================================================================
+  // Stream generators
+  // ===========================================================================
 
   function automatic void queue_cell(int p, bit [7:0] addr, cell_t data);
     beat_t beat;
@@ -614,19 +628,12 @@ module lhotse_sbuf_tb;
     end
   endfunction
 
-  function automatic cell_t random_cell();
-    cell_t data;
-    for (int w = 0; w < 4; w++)
-      data[w] = random_word();
-    return data;
-  endfunction
-
   function automatic void refill(longint e);
     for (int p = 0; p < 2; p++)
       if (wr_stream[p] && wr_queue[p].size() < 4) begin
         bit [7:0] addr;
         addr = (wr_cells.size() > 0) ? wr_cells[$urandom_range(wr_cells.size() - 1)] : 8'($urandom);
-        queue_cell(p, addr, random_cell());
+        queue_cell(p, addr, random_data::stripe());
       end
     for (int p = 0; p < 4; p++)
       if (rd_mode[p] != 0 && rd_queue[p].size() == 0) begin
@@ -740,7 +747,7 @@ module lhotse_sbuf_tb;
       wr_valid[p] = 1'b0;
       wr_first[p] = 1'($urandom);
       wr_addr[p] = 8'($urandom);
-      wr_data[p] = random_word();
+      wr_data[p] = random_data::word();
       if (wr_queue[p].size() == 0)
         continue;
       wr_valid[p] = wr_queue[p][0].valid;
@@ -973,7 +980,7 @@ module lhotse_sbuf_tb;
   // fills cells with random stripes on both ports and waits for the commits
   task automatic prefill(int first, int count);
     for (int n = 0; n < count; n++)
-      write_cell(n % 2, 8'(first + n), random_cell());
+      write_cell(n % 2, 8'(first + n), random_data::stripe());
     wait_settled();
   endtask
 
@@ -1211,7 +1218,7 @@ module lhotse_sbuf_tb;
     rd_cells[0].push_back(8'd3);
     cycles(20);
     old_data = model.newest_data(3);
-    write_cell(0, 8'd3, random_cell());
+    write_cell(0, 8'd3, random_data::stripe());
     wait_writes();
     done = edge_count;
     hold_cell = 3;
@@ -1223,22 +1230,22 @@ module lhotse_sbuf_tb;
       fail($sformatf("only %0d reads of the queued addr were checked", hold_checked));
 
     // one port writes one addr twice, then both ports cross on one addr
-    write_cell(0, 8'd4, random_cell());
-    write_cell(0, 8'd4, random_cell());
+    write_cell(0, 8'd4, random_data::stripe());
+    write_cell(0, 8'd4, random_data::stripe());
     rd_cells[0].push_back(8'd4);
     wait_writes();
-    write_cell(0, 8'd5, random_cell());
+    write_cell(0, 8'd5, random_data::stripe());
     idle_beats(1, 1);
-    write_cell(1, 8'd5, random_cell());
+    write_cell(1, 8'd5, random_data::stripe());
     wait_writes();
-    write_cell(1, 8'd6, random_cell());
+    write_cell(1, 8'd6, random_data::stripe());
     idle_beats(0, 2);
-    write_cell(0, 8'd6, random_cell());
+    write_cell(0, 8'd6, random_data::stripe());
     wait_writes();
-    write_cell(0, 8'd7, random_cell());
-    write_cell(1, 8'd7, random_cell());
-    write_cell(0, 8'd8, random_cell());
-    write_cell(1, 8'd8, random_cell());
+    write_cell(0, 8'd7, random_data::stripe());
+    write_cell(1, 8'd7, random_data::stripe());
+    write_cell(0, 8'd8, random_data::stripe());
+    write_cell(1, 8'd8, random_data::stripe());
     rd_cells[0].push_back(8'd5);
     rd_cells[0].push_back(8'd6);
     rd_cells[0].push_back(8'd7);
@@ -1252,13 +1259,13 @@ module lhotse_sbuf_tb;
     cfg_write(REG_DEFER, 16'd0);
     wait_config();
     cycles(4);
-    write_cell(0, 8'd9, random_cell());
-    write_cell(0, 8'd9, random_cell());
-    write_cell(1, 8'd10, random_cell());
+    write_cell(0, 8'd9, random_data::stripe());
+    write_cell(0, 8'd9, random_data::stripe());
+    write_cell(1, 8'd10, random_data::stripe());
     idle_beats(0, 1);
-    write_cell(0, 8'd10, random_cell());
-    write_cell(0, 8'd11, random_cell());
-    write_cell(1, 8'd11, random_cell());
+    write_cell(0, 8'd10, random_data::stripe());
+    write_cell(0, 8'd11, random_data::stripe());
+    write_cell(1, 8'd11, random_data::stripe());
     for (int n = 0; n < 40; n++)
       for (int c = 9; c <= 11; c++)
         read(c % 4, 8'(c), n % 4);
@@ -1290,7 +1297,7 @@ module lhotse_sbuf_tb;
 
     // reads racing the commit of their addr
     for (int n = 0; n < 8; n++) begin
-      write_cell(n % 2, 8'(13 + n % 3), random_cell());
+      write_cell(n % 2, 8'(13 + n % 3), random_data::stripe());
       for (int k = 0; k < 12; k++)
         read(k % 4, 8'(13 + n % 3), k % 4);
       wait_writes();
@@ -1332,8 +1339,8 @@ module lhotse_sbuf_tb;
         wr_stream[1] = 1'b0;
         wr_queue[0].delete();
         wr_queue[1].delete();
-        write_cell(0, 8'd40, random_cell());
-        write_cell(1, 8'd41, random_cell());
+        write_cell(0, 8'd40, random_data::stripe());
+        write_cell(1, 8'd41, random_data::stripe());
       end
       cycles(round + 1);
       rst_drive = 1'b1;
@@ -1361,7 +1368,7 @@ module lhotse_sbuf_tb;
 
     // reset between beats 1 and 2, the rest of the addr arrives after it
     wait_settled();
-    data = random_cell();
+    data = random_data::stripe();
     write_cell(0, 8'd20, data);
     void'(wr_queue[0].pop_back());
     void'(wr_queue[0].pop_back());
@@ -1370,8 +1377,8 @@ module lhotse_sbuf_tb;
     cycles(3);
     wr_queue[0].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: data[2]});
     wr_queue[0].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd0, data: data[3]});
-    write_cell(0, 8'd21, random_cell());
-    write_cell(1, 8'd22, random_cell());
+    write_cell(0, 8'd21, random_data::stripe());
+    write_cell(1, 8'd22, random_data::stripe());
     cycles(3);
     rst_drive = 1'b1;
     cycles(8);
@@ -1386,14 +1393,14 @@ module lhotse_sbuf_tb;
       fail($sformatf("WR0_DROPPED %0d after a reset in mid-addr, expected 2", value));
 
     // ingress restarts in mid-addr
-    data = random_cell();
+    data = random_data::stripe();
     write_cell(1, 8'd23, data);
     void'(wr_queue[1].pop_back());
     void'(wr_queue[1].pop_back());
-    write_cell(1, 8'd24, random_cell());
+    write_cell(1, 8'd24, random_data::stripe());
     idle_beats(1, 3);
-    wr_queue[1].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd25, data: random_word()});
-    write_cell(1, 8'd26, random_cell());
+    wr_queue[1].push_back('{valid: 1'b1, first: 1'b0, addr: 8'd25, data: random_data::word()});
+    write_cell(1, 8'd26, random_data::stripe());
     wait_settled();
     for (int w = 0; w < 4; w++)
       read_group(23, w, 24, w, 26, w, 2, w);
@@ -1410,9 +1417,9 @@ module lhotse_sbuf_tb;
         rd_cells[p].push_back(8'(c));
     end
     cycles(10);
-    write_cell(0, 8'd30, random_cell());
-    write_cell(1, 8'd31, random_cell());
-    write_cell(0, 8'd32, random_cell());
+    write_cell(0, 8'd30, random_data::stripe());
+    write_cell(1, 8'd31, random_data::stripe());
+    write_cell(0, 8'd32, random_data::stripe());
     wait_writes();
     cycles(20);
     reset_pulse(1);
@@ -1516,7 +1523,7 @@ module lhotse_sbuf_tb;
     rd_cells[0].push_back(8'd40);
     cycles(10);
     old_data = model.newest_data(40);
-    write_cell(1, 8'd40, random_cell());
+    write_cell(1, 8'd40, random_data::stripe());
     wait_writes();
     hold_cell = 40;
     hold_data = old_data;
@@ -1532,7 +1539,7 @@ module lhotse_sbuf_tb;
     wait_config();
     cycles(4);
     for (int n = 0; n < 6; n++) begin
-      write_cell(n % 2, 8'd40, random_cell());
+      write_cell(n % 2, 8'd40, random_data::stripe());
       wait_writes();
       cycles(12);
     end
@@ -1590,6 +1597,41 @@ module lhotse_sbuf_tb;
     int failures;
     edge_count = 0;
     errors = 0;
+    reset_seen = 1'b0;
+    reset_windows = 0;
+    release_accepts = '0;
+    wr_stream = '{1'b0, 1'b0};
+    open_words = '{0, 0};
+    open_addr = '{8'h00, 8'h00};
+    wr_accepts = '{0, 0};
+    stall_cycles = 0;
+    stall_measure = 1'b0;
+    tag_next = '{8'h00, 8'h00, 8'h00, 8'h00};
+    rd_accepts = '{0, 0, 0, 0};
+    responses = '{0, 0, 0, 0};
+    window_words = 0;
+    window_port_words = '{0, 0, 0, 0};
+    latency_max = 0;
+    no_wait_reads = 0;
+    hold_checked = 0;
+    cfg_backpressure = 0;
+    cfg_accepts = 0;
+    cfg_departs = 0;
+    prev_known = 1'b0;
+    prev_cfg_valid = 1'b0;
+    prev_cfg_ready = 1'b1;
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 16; k++) begin
+        ready_ring[p][k] = 1'b0;
+        accept_ring[p][k] = 1'b0;
+      end
+    for (int t = 0; t < 4; t++)
+      for (int x = 0; x < 6; x++)
+        covered[t][x] = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      clear_first[k] = 0;
+      clear_last[k] = 0;
+    end
     rst_drive = 1'b0;
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1625,13 +1667,13 @@ module lhotse_sbuf_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("depth=%d", depth))
-      depth = 2;
+      depth = 3;
     if (!$value$plusargs("defer=%d", defer_setting))
       defer_setting = -1;
     void'($urandom(seed));
     model = new(depth);
 
-    failures = check_code(4);
+    failures = sbuf_code::check_code(4);
     if (failures != 0)
       fail($sformatf("reference model code check found %0d faults", failures));
 
