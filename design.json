@@ -45,7 +45,8 @@
       "+test=rebuild",
       "+test=ordering",
       "+test=reset",
-      "+test=config"
+      "+test=config",
+      "+test=commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -226,6 +226,14 @@ would restart the age on every stripe and the cell would never be committed.
 Every stripe behind the head is younger than the head unless it took over an
 age, so a port's head is due when any of its stripes is due.
 
+A write port learns that its head was granted only one cycle after the grant
+is registered. When a completing stripe removes the head of its queue, the
+head's entry therefore stays empty for one cycle, with the removed stripe's
+words still in it, so that a grant registered on that same edge writes the
+removed stripe and not a younger one. The stripes behind move up one edge
+later, and a stripe that took over the removed head's age is granted one edge
+later than its age alone would allow. The bound above includes this cycle.
+
 A stripe that completes on edge T is committed on or after edge T + 2 and on or
 before edge T + L + 2D + 2, with D the queue depth. It becomes due on edge T + L
 at the latest. The stripes ahead of it in its own queue are older and are due

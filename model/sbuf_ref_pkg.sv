@@ -353,6 +353,7 @@ package sbuf_ref_pkg;
   typedef struct {
     int     addr;
     longint done;
+    longint aged;
     longint latest;
     longint cancelled;
   } pending_t;
@@ -438,6 +439,7 @@ package sbuf_ref_pkg;
       entry_t   entry;
       pending_t queued;
       entry_t   kept [$];
+      longint   aged;
 
       // older stripes of the addr that can still be waiting are removed
       foreach (history[addr][i]) begin
@@ -452,15 +454,21 @@ package sbuf_ref_pkg;
         kept.push_back(old);
       end
       history[addr] = kept;
+
+      // a removed stripe hands its age on
+      aged = done;
       for (int p = 0; p < 2; p++)
         foreach (pending[p][i])
           if (pending[p][i].addr == addr && pending[p][i].cancelled == NEVER &&
-              pending[p][i].latest > done)
+              pending[p][i].latest > done) begin
             pending[p][i].cancelled = done;
+            if (pending[p][i].aged < aged)
+              aged = pending[p][i].aged;
+          end
 
       entry = '{data: data, done: done, latest: deadline(done), maybe: 1'b0, unknown: 1'b0, port: port};
       history[addr].push_back(entry);
-      queued = '{addr: addr, done: done, latest: entry.latest, cancelled: NEVER};
+      queued = '{addr: addr, done: done, aged: aged, latest: entry.latest, cancelled: NEVER};
       pending[port].push_back(queued);
       prune(done - 16);
       prune_cell(addr, done - 16);
@@ -582,7 +590,7 @@ package sbuf_ref_pkg;
           if (pending[p][i].done <= c && pending[p][i].latest > c &&
               (pending[p][i].cancelled == NEVER || pending[p][i].cancelled > c)) begin
             present++;
-            if (c - pending[p][i].done >= low)
+            if (c - pending[p][i].aged >= low)
               due = 1'b1;
           end
         if (present >= depth)

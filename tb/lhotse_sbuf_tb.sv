@@ -165,6 +165,18 @@ module lhotse_sbuf_tb;
     int     max_count;
   } count_event_t;
 
+  typedef struct {
+    int     addr;
+    longint from;
+    longint write_first;
+    longint write_last;
+    longint to;
+    cell_t  old_data;
+    cell_t  new_data;
+    longint last_before;
+    longint first_after;
+  } commit_check_t;
+
   // ===========================================================================
   // State
   // ===========================================================================
@@ -190,6 +202,8 @@ module lhotse_sbuf_tb;
   bit [7:0] open_addr [2];
   cell_t    open_data [2];
   longint   wr_accepts [2];
+  longint   wr_hold [2];
+  longint   last_done [2];
   longint   stall_cycles;
   bit       stall_measure;
 
@@ -217,6 +231,9 @@ module lhotse_sbuf_tb;
   cell_t    hold_data;
   longint   hold_until;
   int       hold_checked;
+
+  // reads around an exactly known commit edge
+  commit_check_t commit_checks [$];
 
   // configuration chain
   packet_t     cfg_queue [$];
@@ -364,6 +381,7 @@ module lhotse_sbuf_tb;
     open_data[p][open_words[p]] = beat.data;
     if (open_words[p] == 3) begin
       model.complete(p, open_addr[p], open_data[p], x);
+      last_done[p] = x;
       open_words[p] = 0;
     end else
       open_words[p]++;
@@ -523,6 +541,48 @@ module lhotse_sbuf_tb;
       if (rd_rsp_data[p] != hold_data[reads[p][index].word])
         fail($sformatf("rd%0d addr %0d read new contents before the deferral limit", p, hold_cell));
     end
+
+    foreach (commit_checks[k])
+      if (commit_checks[k].addr == reads[p][index].addr && access >= commit_checks[k].from &&
+          access <= commit_checks[k].to)
+        check_commit_edge(k, p, reads[p][index].word, access);
+  endfunction
+
+  // ===========================================================================
+  // Exact commit edges
+  // ===========================================================================
+
+  function automatic void check_commit_edge(int k, int p, int word, longint access);
+    word_t old_data;
+    word_t new_data;
+    old_data = commit_checks[k].old_data[word];
+    new_data = commit_checks[k].new_data[word];
+    if (access < commit_checks[k].write_first) begin
+      if (rd_rsp_data[p] != old_data)
+        fail($sformatf("rd%0d addr %0d word %0d, bank access on edge %0d: %h, old contents %h until the commit on edge %0d",
+             p, commit_checks[k].addr, word, access, rd_rsp_data[p], old_data, commit_checks[k].write_first));
+      else if (access > commit_checks[k].last_before)
+        commit_checks[k].last_before = access;
+    end else if (access > commit_checks[k].write_last) begin
+      if (rd_rsp_data[p] != new_data)
+        fail($sformatf("rd%0d addr %0d word %0d, bank access on edge %0d: %h, new contents %h after the commit on edge %0d",
+             p, commit_checks[k].addr, word, access, rd_rsp_data[p], new_data, commit_checks[k].write_last));
+      else if (access < commit_checks[k].first_after)
+        commit_checks[k].first_after = access;
+    end else if (commit_checks[k].write_first == commit_checks[k].write_last)
+      fail($sformatf("rd%0d addr %0d had its bank access on edge %0d, the edge of its commit", p,
+           commit_checks[k].addr, access));
+    else if (rd_rsp_data[p] != old_data && rd_rsp_data[p] != new_data)
+      fail($sformatf("rd%0d addr %0d word %0d, bank access on edge %0d: %h, neither old %h nor new %h", p,
+           commit_checks[k].addr, word, access, rd_rsp_data[p], old_data, new_data));
+  endfunction
+
+  // commit of addr on an edge from write_first to write_last
+  function automatic void expect_commit(int addr, longint write_first, longint write_last, cell_t old_data, cell_t new_data);
+    commit_check_t check;
+    check = '{addr: addr, from: edge_count, write_first: write_first, write_last: write_last, to: write_last + 20,
+              old_data: old_data, new_data: new_data, last_before: -1, first_after: NEVER};
+    commit_checks.push_back(check);
   endfunction
 
   // ===========================================================================
@@ -748,7 +808,7 @@ module lhotse_sbuf_tb;
       wr_first[p] = 1'($urandom);
       wr_addr[p] = 8'($urandom);
       wr_data[p] = random_data::word();
-      if (wr_queue[p].size() == 0)
+      if (wr_queue[p].size() == 0 || x < wr_hold[p])
         continue;
       wr_valid[p] = wr_queue[p][0].valid;
       if (!wr_queue[p][0].valid) begin
@@ -1026,6 +1086,196 @@ module lhotse_sbuf_tb;
     for (int p = 0; p < 4; p++)
       window_port_words[p] = 0;
     cycles(fill + length + 2);
+  endtask
+
+  // ===========================================================================
+  // Timed writes
+  // ===========================================================================
+
+  function automatic cell_t settled_data(int addr);
+    if (!model.settled(addr, edge_count))
+      fail($sformatf("addr %0d still has a stripe queued before a timed write", addr));
+    return model.newest_data(addr);
+  endfunction
+
+  // read port p asks for word p of its addr in every cycle
+  task automatic watch(int addr0, int addr1, int addr2, int addr3);
+    int addr [4];
+    addr = '{addr0, addr1, addr2, addr3};
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 1;
+      rd_word[p] = p;
+      rd_cells[p].delete();
+      rd_cells[p].push_back(8'(addr[p]));
+    end
+  endtask
+
+  // beats accepted on edges first_edge to first_edge + 3
+  task automatic place_cell(int p, bit [7:0] addr, cell_t data, longint first_edge);
+    if (first_edge < edge_count + 2)
+      fail($sformatf("wr%0d beats for edge %0d placed after edge %0d", p, first_edge, edge_count));
+    wr_hold[p] = first_edge;
+    queue_cell(p, addr, data);
+  endtask
+
+  task automatic placed(int p, longint done);
+    wait_writes();
+    if (last_done[p] != done)
+      fail($sformatf("wr%0d stripe completed on edge %0d, expected %0d", p, last_done[p], done));
+  endtask
+
+  // every expected commit must be bracketed by reads of its addr
+  task automatic close_checks();
+    longint last;
+    last = 0;
+    foreach (commit_checks[k])
+      if (commit_checks[k].write_last > last)
+        last = commit_checks[k].write_last;
+    while (edge_count < last + 14)
+      @(posedge clk);
+    foreach (commit_checks[k])
+      if (commit_checks[k].last_before < commit_checks[k].write_first - 2 ||
+          commit_checks[k].first_after > commit_checks[k].write_last + 2)
+        fail($sformatf("addr %0d: reads on edges %0d and %0d do not bracket its commit on edges %0d to %0d",
+             commit_checks[k].addr, commit_checks[k].last_before, commit_checks[k].first_after,
+             commit_checks[k].write_first, commit_checks[k].write_last));
+    commit_checks.delete();
+  endtask
+
+  // Lone stripe, written on edge T + L + 2
+  task automatic timed_lone(int p, int addr, int limit);
+    cell_t  old_data;
+    cell_t  new_data;
+    longint first;
+    watch(addr, addr, addr, addr);
+    cycles(8);
+    old_data = settled_data(addr);
+    new_data = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(p, 8'(addr), new_data, first);
+    placed(p, first + 3);
+    expect_commit(addr, first + limit + 5, first + limit + 5, old_data, new_data);
+    close_checks();
+  endtask
+
+  // Two stripes 10 cycles apart, each written at its own T + L + 2
+  task automatic timed_pair(int p, int addr0, int addr1, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    longint first;
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    old_data[0] = settled_data(addr0);
+    old_data[1] = settled_data(addr1);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(p, 8'(addr0), new_data[0], first);
+    placed(p, first + 3);
+    expect_commit(addr0, first + limit + 5, first + limit + 5, old_data[0], new_data[0]);
+    place_cell(p, 8'(addr1), new_data[1], first + 10);
+    placed(p, first + 13);
+    expect_commit(addr1, first + limit + 15, first + limit + 15, old_data[1], new_data[1]);
+    close_checks();
+  endtask
+
+  // Third stripe fills the queue, so the head is written two edges later
+  task automatic timed_full(int p, int addr0, int addr1, int addr2, int limit);
+    cell_t  old_data [3];
+    cell_t  new_data [3];
+    int     addr [3];
+    longint first;
+    addr = '{addr0, addr1, addr2};
+    watch(addr0, addr1, addr2, addr0);
+    cycles(8);
+    first = edge_count + 3;
+    for (int k = 0; k < 3; k++) begin
+      old_data[k] = settled_data(addr[k]);
+      new_data[k] = random_data::stripe();
+      place_cell(p, 8'(addr[k]), new_data[k], first + 10 * k);
+      placed(p, first + 10 * k + 3);
+    end
+    expect_commit(addr0, first + 25, first + 25, old_data[0], new_data[0]);
+    expect_commit(addr1, first + limit + 15, first + limit + 15, old_data[1], new_data[1]);
+    expect_commit(addr2, first + limit + 25, first + limit + 25, old_data[2], new_data[2]);
+    close_checks();
+  endtask
+
+  // Rewrite 10 cycles later on port q, which keeps the first stripe's age
+  task automatic timed_rewrite(int p, int q, int addr, int limit);
+    cell_t  old_data;
+    cell_t  new_data;
+    longint first;
+    watch(addr, addr, addr, addr);
+    cycles(8);
+    old_data = settled_data(addr);
+    new_data = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(p, 8'(addr), random_data::stripe(), first);
+    placed(p, first + 3);
+    place_cell(q, 8'(addr), new_data, first + 10);
+    placed(q, first + 13);
+    expect_commit(addr, first + limit + 5, first + limit + 5, old_data, new_data);
+    close_checks();
+  endtask
+
+  // Rewrite behind another stripe, whose head becomes due with the rewrite's age
+  task automatic timed_rewrite_behind(int p, int addr, int other, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    longint first;
+    watch(addr, other, addr, other);
+    cycles(8);
+    old_data[0] = settled_data(addr);
+    old_data[1] = settled_data(other);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(p, 8'(addr), random_data::stripe(), first);
+    placed(p, first + 3);
+    place_cell(p, 8'(other), new_data[1], first + 10);
+    placed(p, first + 13);
+    place_cell(p, 8'(addr), new_data[0], first + 20);
+    placed(p, first + 23);
+    expect_commit(other, first + limit + 5, first + limit + 5, old_data[1], new_data[1]);
+    expect_commit(addr, first + limit + 6, first + limit + 7, old_data[0], new_data[0]);
+    close_checks();
+  endtask
+
+  // Both heads due on one edge after a commit of port last_port. The other port
+  // wins, and a rewrite completing on the edge of its grant removes the loser's
+  // stripe, which was never granted.
+  task automatic timed_tie(int last_port, int addr_last, int addr0, int addr1, int gap, int limit);
+    cell_t  old_data [2];
+    cell_t  first_data [2];
+    cell_t  rewrite;
+    int     addr [2];
+    int     winner;
+    longint first;
+    longint done;
+    winner = 1 - last_port;
+    addr = '{addr0, addr1};
+    timed_lone(last_port, addr_last, limit);
+    cycles(gap);
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    first = edge_count + 3;
+    for (int p = 0; p < 2; p++) begin
+      old_data[p] = settled_data(addr[p]);
+      first_data[p] = random_data::stripe();
+      place_cell(p, 8'(addr[p]), first_data[p], first);
+    end
+    placed(0, first + 3);
+    placed(1, first + 3);
+    done = first + 3;
+    rewrite = random_data::stripe();
+    place_cell(last_port, 8'(addr[last_port]), rewrite, done + limit - 2);
+    placed(last_port, done + limit + 1);
+    expect_commit(addr[winner], done + limit + 2, done + limit + 2, old_data[winner], first_data[winner]);
+    // The rewrite is allowed one more edge, because the design raises its due flag a
+    // cycle after it takes over an age that is already past the limit.
+    expect_commit(addr[last_port], done + limit + 3, done + limit + 4, old_data[last_port], rewrite);
+    close_checks();
   endtask
 
   // ===========================================================================
@@ -1433,6 +1683,7 @@ module lhotse_sbuf_tb;
 
   // ID chain, registers, counters, deferral limit and weights
   task automatic test_config();
+    bit [15:0] patterns [6] = '{16'hA5A5, 16'h5A5A, 16'hFFFF, 16'h0000, 16'h00FF, 16'hFF00};
     bit [15:0] value;
     longint    from;
     int        share [4];
@@ -1464,6 +1715,15 @@ module lhotse_sbuf_tb;
     send(packet(id_drive, 1'b0, 1'b1, 4'h3, 16'h1234));
     for (int k = 0; k < 3; k++)
       cfg_read(k);
+    wait_config();
+
+    // every defined bit set and cleared
+    foreach (patterns[i]) begin
+      cfg_write(REG_WEIGHT, patterns[i]);
+      cfg_read(REG_WEIGHT);
+      cfg_write(REG_DEFER, patterns[i]);
+      cfg_read(REG_DEFER);
+    end
     wait_config();
 
     // packets for other copies, already done, or with the spare bits set
@@ -1589,6 +1849,56 @@ module lhotse_sbuf_tb;
     read_counters();
   endtask
 
+  // Exact commit edges behind waiting reads, on both write ports
+  task automatic test_commit();
+    localparam int LIMIT = 40;
+    int addr;
+    start();
+    prefill(0, 96);
+    cfg_write(REG_DEFER, 16'(LIMIT));
+    wait_config();
+    cycles(4);
+
+    // queue positions and rewrites
+    addr = 0;
+    for (int p = 0; p < 2; p++) begin
+      timed_lone(p, addr, LIMIT);
+      timed_pair(p, addr + 1, addr + 2, LIMIT);
+      timed_full(p, addr + 3, addr + 4, addr + 5, LIMIT);
+      timed_rewrite(p, p, addr + 6, LIMIT);
+      timed_rewrite(p, 1 - p, addr + 7, LIMIT);
+      timed_rewrite_behind(p, addr + 8, addr + 9, LIMIT);
+      addr += 10;
+    end
+
+    // both heads due on one edge
+    for (int n = 0; n < 4; n++) begin
+      timed_tie(n % 2, addr, addr + 1, addr + 2, n / 2, LIMIT);
+      addr += 3;
+    end
+
+    // stripes dropped by a reset leave no age behind
+    cfg_write(REG_DEFER, 16'd200);
+    wait_config();
+    cycles(4);
+    watch(90, 91, 92, 93);
+    for (int n = 0; n < 5; n++)
+      for (int p = 0; p < 2; p++)
+        write_cell(p, 8'(64 + 2 * n + p), random_data::stripe());
+    wait_writes();
+    cycles(100);
+    reset_pulse(1);
+    addr = 80;
+    for (int p = 1; p >= 0; p--) begin
+      timed_full(p, addr, addr + 1, addr + 2, DEFER_RESET);
+      timed_lone(p, addr + 3, DEFER_RESET);
+      addr += 4;
+    end
+    stop_streams();
+    wait_reads();
+    read_counters();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1604,6 +1914,8 @@ module lhotse_sbuf_tb;
     open_words = '{0, 0};
     open_addr = '{8'h00, 8'h00};
     wr_accepts = '{0, 0};
+    wr_hold = '{0, 0};
+    last_done = '{-1, -1};
     stall_cycles = 0;
     stall_measure = 1'b0;
     tag_next = '{8'h00, 8'h00, 8'h00, 8'h00};
@@ -1686,6 +1998,7 @@ module lhotse_sbuf_tb;
       "ordering": test_ordering();
       "reset":    test_reset();
       "config":   test_config();
+      "commit":   test_commit();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
