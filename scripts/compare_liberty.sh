@@ -8,7 +8,7 @@ set -u -o pipefail
 corner=${1:-SS}
 database=${ODB:-build/flow/results/asap7/lhotse_sbuf/base/6_final.odb}
 view=${2:-$(dirname "$database")/lhotse_sbuf_$corner.lib}
-work=${CHECKS_DIR:-/var/cache/lhotse_sbuf/checks}/liberty/$corner
+work=${CHECKS_DIR:-build/checks}/liberty/$corner
 limit_ps=5.0
 scripts=$(dirname "$0")
 

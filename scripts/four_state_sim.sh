@@ -6,7 +6,7 @@
 set -u -o pipefail
 
 edit=${1:-}
-work=${CHECKS_DIR:-/var/cache/lhotse_sbuf/checks}/four_state
+work=${CHECKS_DIR:-build/checks}/four_state
 testbench=tests/four_state_tb.v
 
 fail() {

@@ -17,7 +17,7 @@ proc check_fail {message} {
 set platform   [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set corner     [env_or CORNER SS]
 set database   [env_or ODB build/flow/results/asap7/lhotse_sbuf/base/6_final.odb]
-set checks_dir [env_or CHECKS_DIR /var/cache/lhotse_sbuf/checks]
+set checks_dir [env_or CHECKS_DIR build/checks]
 
 if { [lsearch -exact {SS TT FF} $corner] < 0 } {
   check_fail "corner $corner is not SS, TT or FF"

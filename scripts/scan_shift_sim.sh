@@ -6,7 +6,7 @@
 set -u -o pipefail
 
 netlist=${1:-build/flow/results/asap7/lhotse_sbuf/base/6_final.v}
-work=${CHECKS_DIR:-/var/cache/lhotse_sbuf/checks}/scan_shift
+work=${CHECKS_DIR:-build/checks}/scan_shift
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 scripts=$(dirname "$0")
 
