@@ -41,16 +41,16 @@ step "sign-off lock, design, bench, mutants" \
   signoff_verdict build/signoff_ci --only lock,design,bench,mutants
 
 # Flow through global placement
-step "flow through global placement" \
-  make --no-print-directory place-gp FLOW_VARIANT=$VARIANT FLOW_CORES=$JOBS
+step "flow through placement" \
+  make --no-print-directory place FLOW_VARIANT=$VARIANT FLOW_CORES=$JOBS
 
 # Constraints and taps on the placed database
 step "sign-off early on the placed database" \
-  signoff_verdict build/signoff_early --early "$RESULTS/3_3_place_gp.odb"
+  signoff_verdict build/signoff_early --early "$RESULTS/3_place.odb"
 
 # Floorplan and scan targets on the placed database
 step "floorplan check" \
-  python3 scripts/check_floorplan.py "$RESULTS/3_3_place_gp.odb"
+  python3 scripts/check_floorplan.py "$RESULTS/3_place.odb"
 
 # The floorplan check must reject its bad input, naming each planted fault
 rejects_bad_floorplan() {
