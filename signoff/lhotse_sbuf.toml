@@ -9,10 +9,22 @@ patience = 4
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/lhotse_sbuf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/lhotse_sbuf/base/6_final.odb"
-gds   = "build/flow/results/asap7/lhotse_sbuf/base/6_final.gds"
+synth = "build/flow/results/asap7/lhotse_sbuf/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/lhotse_sbuf/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/lhotse_sbuf/$variant/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Static IR drop
+# -----------------------------------------------------------------------------
+# The drop of the chip's grid adds to the block's in an array, so the block
+# keeps 1.0% of the specification's 2.5% and leaves the rest to the top level.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
 
 # -----------------------------------------------------------------------------
 # Modes
