@@ -25,4 +25,13 @@ followed.
    S3     RTL ba308ba, depth 3            synthesis    n/a       n/a        n/a       n/a       n/a   42,217  13,880      synth_depth.rst
    P1     RTL ba308ba, depth 2            placement    +16.5     0          n/a       n/a       n/a   35,978  13,846      place_depth3.rst
    P2     RTL 3d88571, depth 3            placement    +4.0      0          -7.5      n/a       n/a   42,342  14,675      place_depth3.rst
+   P3     RTL 8baca11, depth 3            placement    n/a       n/a        n/a       n/a       n/a   42,342  14,675      cts_grt_first.rst
+   C1     P3                              clock tree   -174.3    -1,534     -53.1     n/a       n/a   n/a     15,733      cts_grt_first.rst
+   G1     C1, hold repair at GRT          global rt.   -134 (h)  n/a        -134.1    0         n/a   n/a     n/a         cts_grt_first.rst
+   G2     C1, setup repair only           global rt.   0         0          open      0         n/a   n/a     n/a         cts_grt_first.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
+
+C1's WNS and TNS are those before the repair that follows the tree; after it,
+the flow reported its worst hold slack at FF as -53.1 ps. G1 was stopped, so its
+row gives the worst hold slack that its repair could not move (h). Detailed
+routing of G2 was still running when this table was last written.
