@@ -92,5 +92,41 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 16
 
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_disconnect.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CTS_SDC_FILE           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT buffers took about 80 ps off the slowest sinks at SS against LVT, which
+# kept the insertion delay under 350 ps.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFER      = $(CTS_BUF_LIST)
+
+# The tree builder takes the clock gates as macro sinks and by default shared
+# one buffer among up to four gates 168 um apart, which spread the gated
+# registers over 70 ps. Gates go in pairs within 40 um instead. The ungated
+# registers are few and scattered, so their tree stopped after two levels and
+# its last buffers drove 200 um stars. Three fixed levels and a buffer every
+# 50 um shorten those wires.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+                  -distance_between_buffers 50 -num_static_layers 3 \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 40
+
 # Hold is repaired from the clock tree on
-export HOLD_SLACK_MARGIN     = 15
+export HOLD_SLACK_MARGIN      = 15
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# M1 is used inside the cells only. M8 and M9 carry the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The kit ships no layout for the SRAM, so it stays an empty reference.
+export GDS_ALLOW_EMPTY = fakeram_256x128

@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(FLOW_CORES) \
          DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: synth floorplan place place-image floorplan-check cts route final flow-clean
+.PHONY: synth floorplan place place-image floorplan-check cts cts-from-place cts-report \
+        route route-from-cts final final-from-route final-image views flow-clean
 
 synth:
 	$(ORFS) synth
@@ -47,9 +48,70 @@ place-image:
 floorplan-check:
 	$(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
 
-cts route final:
-	@echo "flow.mk: stage $@ is not in the flow yet" >&2
-	@exit 1
+# -----------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# -----------------------------------------------------------------------------
+# Each stage also has a target that starts from the database already saved by
+# the stage before it, without checking sources or earlier stages.
+FLOW_CHECKS = $(FLOW_ROOT)/scripts
+
+# A tree that misses its insertion or skew target is reported, and the flow
+# goes on to routing.
+cts: place
+	$(ORFS) cts
+	-$(MAKE) -f $(FLOW_DIR)/flow.mk cts-report
+
+cts-from-place:
+	$(ORFS) do-cts
+	-$(MAKE) -f $(FLOW_DIR)/flow.mk cts-report
+
+cts-report:
+	cd $(FLOW_ROOT) && ODB=$(FLOW_RESULTS)/4_cts.odb timeout 1800 \
+	  openroad -no_init -no_splash -exit -log $(FLOW_REPORTS)/4_cts_clock.log \
+	  $(FLOW_CHECKS)/clock_tree_report.tcl > /dev/null; \
+	  status=$$?; grep -E "^(note|FIGURE|PASS|FAIL)" $(FLOW_REPORTS)/4_cts_clock.log; exit $$status
+
+route: cts
+	$(ORFS) route
+
+route-from-cts:
+	$(ORFS) do-route
+
+final: route
+	$(ORFS) finish
+	$(MAKE) -f $(FLOW_DIR)/flow.mk final-image
+
+final-from-route:
+	$(ORFS) do-finish do-gds
+	$(MAKE) -f $(FLOW_DIR)/flow.mk final-image
+
+final-image:
+	FLOW_GDS=$(FLOW_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_REPORTS)/final.png \
+	  klayout -b -r $(FLOW_DIR)/scripts/final_image.py
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# One openroad session for each Liberty corner, since with several corners
+# loaded every view takes the slow clock-to-output.
+HANDOFF = $(FLOW_ROOT)/build/handoff
+
+views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_LEF=$(HANDOFF)/lhotse_sbuf.lef \
+	  openroad -no_init -no_splash -exit -log $(FLOW_REPORTS)/abstract.log \
+	  $(FLOW_DIR)/scripts/abstract.tcl
+	for corner in SS TT FF; do \
+	  (cd $(FLOW_ROOT) && CORNER=$$corner ODB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEW=$(HANDOFF)/lhotse_sbuf_$$corner.lib timeout 3600 \
+	    openroad -no_init -no_splash -exit $(FLOW_CHECKS)/write_liberty_view.tcl) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/lhotse_sbuf.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/lhotse_sbuf.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/lhotse_sbuf.spef
+	cp $(FLOW_DIR)/constraints/lhotse_sbuf.sdc $(FLOW_DIR)/constraints/func.sdc \
+	  $(FLOW_DIR)/constraints/shift.sdc $(HANDOFF)/
+	cp $(FLOW_DIR)/pins/lhotse_sbuf.pins $(HANDOFF)/
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/*/asap7/lhotse_sbuf/$(FLOW_VARIANT)
