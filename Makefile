@@ -56,3 +56,31 @@ place-gp: floorplan
 
 ci:
 	bash scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+# From a clean checkout this runs every stage to GDS, writes the hand-off
+# views, then runs the sign-off command and the project's own checks. Both
+# are run before the result is judged, so that every miss is listed.
+.PHONY: signoff
+
+signoff: final
+	$(MAKE) --no-print-directory views
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	bash scripts/project_checks.sh || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+PICTURE_STAGE ?= 4_cts
+
+.PHONY: picture
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/$(PICTURE_STAGE).tsv \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_BOXES=build/picture/$(PICTURE_STAGE).tsv PICTURE_IMAGE=build/picture/$(PICTURE_STAGE).png \
+	  klayout -b -r scripts/layout_picture.py
