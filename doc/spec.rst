@@ -445,3 +445,16 @@ The sign-off constraints count every budget from the mean clock arrival at the
 block's registers (flow/constraints/lhotse_sbuf.sdc). That gives the insertion
 delay back when the top level balances its tree to the block's, so the figures
 above are the stricter case.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 8baca11, whose bench, mutant and coverage runs
+pass. The outline was then computed from the synthesized netlist of that RTL
+(run P3): 5,605.4 um2 of standard cells plus 8,426.9 um2 of SRAM, divided by
+the starting utilization of 46%, gives 30,505 um2. With the width 1.5 times
+the height and the height rounded to whole pairs of 0.27 um rows, the die is
+213.840 x 142.560 um (46.03%), with the core 0.54 um inside it on every side.
+The flow's settings now give this outline directly. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit.

@@ -61,6 +61,12 @@ export DIE_UTILIZATION = 46
 export DIE_ASPECT      = 1.5
 export CORE_INSET      = 0.54
 
+# Outline frozen at RTL freeze, as flow/scripts/die_area.tcl computed it from
+# the synthesized netlist of run P3 (5,605.4 um2 of cells and 8,426.9 um2 of
+# SRAM at 46%, width 1.5 times height, height in whole row pairs).
+export DIE_AREA  = 0 0 213.840 142.560
+export CORE_AREA = 0.540 0.540 213.300 142.020
+
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/die_area.tcl
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export PIN_ORDER_FILE     = $(PROJECT_DIR)/flow/pins/lhotse_sbuf.pins

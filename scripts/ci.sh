@@ -35,10 +35,10 @@ signoff_verdict() {
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, mutants and coverage
 mkdir -p build
-step "sign-off lock, design, bench, mutants" \
-  signoff_verdict build/signoff_ci --only lock,design,bench,mutants
+step "sign-off lock, design, bench, mutants, coverage" \
+  signoff_verdict build/signoff_ci --only lock,design,bench,mutants,coverage
 
 # Flow through global placement
 step "flow through placement" \

@@ -9,15 +9,28 @@ east edge, and passes a configuration chain from north to south. A read is
 served from its own bank or rebuilt from any four others in the same six
 cycles. The switch places 64 copies in two abutted columns.
 
-LAYOUT_PICTURE
+![Placement after the clock tree, cells coloured by unit](runs/layout_cts.png)
+
+The picture shows run C1 (placement after the clock tree, commit 8baca11):
+write ports and encoder in blue and purple on the west, configuration in
+brown, the rebuild array in green along the north band and in the channels,
+bank registers in orange at the channels, the scheduler in red and the read
+ports in pink, olive, cyan and grey on the east. The six SRAMs (hatched) stand
+flush south as three facing pairs, P0 and P1 on the west. The reserved M7
+stripes are hatched grey and the signal pins red. It is made by `make picture`.
 
 ## Status
 
 The design is **not signed off**. The RTL, the specification, the
 testbench, the protocol models and the flow through placement are complete at
-full size (depth 3, 42,217 synthesized cells and six SRAMs). The clock tree and
-routing are in progress, and the full sign-off run has not been made yet.
-Every open item is listed in `signoff/pending` with its reason.
+full size (depth 3, 42,217 synthesized cells and six SRAMs). The first clock
+tree and global route are done (runs C1 and G2). Detailed routing had not
+finished when this was written, so no GDS, hand-off view or full sign-off run
+exists yet. Every open item is listed in `signoff/pending` with its reason.
+With one level, there is no flat timing across a hierarchy to run. The
+fakeram_256x128 SRAMs have no layout in the kit, so the GDS will hold them as
+empty references, and their typical-only Liberty makes every figure that
+depends on them an estimate.
 
 | Item | State |
 | --- | --- |
@@ -26,7 +39,9 @@ Every open item is listed in `signoff/pending` with its reason.
 | Testbench, nine runs on the RTL | Pass (`make bench`) |
 | Mutants and coverage | 29 of 30 and 20 of 20 caught, 100% lines and branches |
 | Placement at SS with scan, clock gates and OCV | WNS +4.0 ps (run P2) |
-| Clock tree, routing, GDS | Open |
+| Clock tree | Built (run C1): insertion 252.8 ps, skew 89.6 ps against 80 ps, hold at FF -53.1 ps |
+| Global route | No overflow, setup repaired (run G2) |
+| Detailed route, GDS | Open |
 | Full sign-off run | Not run yet |
 | Liberty views and LEF abstract | Not built yet |
 
@@ -34,7 +49,7 @@ Every open item is listed in `signoff/pending` with its reason.
 
 Each figure names the run that produced it. Runs P1 and P2 are recorded in
 `runs/`, and the bench figures come from the sign-off bench check of commit
-HEAD_COMMIT (`make bench`).
+8baca11 and later (`make bench`; the last run was on the commit that adds this README).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,9 +60,9 @@ HEAD_COMMIT (`make bench`).
 | Read latency, reads that did not wait | at most 7 cycles | 6 | bench `latency` |
 | Cells | about 50,000 | 42,217 after synthesis, 42,342 placed | runs S3, P2 |
 | Setup at SS, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +4.0 ps placed, ideal clock | run P2 |
-| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | open | |
-| Clock insertion delay at SS | at most 350 ps | open | |
-| Clock skew at SS | at most 80 ps | open | |
+| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | -11.0 ps at SS, -53.1 ps at FF after the tree, estimated | run C1 |
+| Clock insertion delay at SS | at most 350 ps | 252.8 ps, estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
+| Clock skew at SS | at most 80 ps | 89.6 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
 | Port budgets (470, 590, 530, 420 ps) | met | constraints written; judged only after routing | |
 | SLVT share | at most 32% | 0.0% after synthesis | `scripts/check_vt_mix.py` on run S3 |
 | Static IR drop per rail, 4 mW per SRAM | at most 2.5% | open | |
@@ -64,7 +79,7 @@ checks for the rest.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off of lock, design, bench and mutants, the flow through global placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | The test command: sign-off of lock, design, bench, mutants and coverage, the flow through placement, the early sign-off on the placed database and the floorplan check |
 | `make bench` | Sign-off of the testbench runs alone |
 | `make lint` | Verilator lint of the RTL |
 | `make depths` | Streaming test at queue depths 1 and 3 with the longest deferral |
