@@ -28,17 +28,25 @@ hold were repaired at both corners (flow/scripts/cts_repair.tcl)::
    Design area 15733 um^2 52% utilization.
 
 scripts/clock_tree_report.tcl on C1's database at SS, with parasitics
-estimated from placement and the derates taken out::
+estimated from placement and the derates taken out. Its first version
+estimated the parasitics before propagating the clock, which left the clock
+nets without their wires and read 252.8 ps and 89.6 ps. With the clock
+propagated first (the committed version)::
 
-   note: latest     252.8 ps at u_rebuild/left_out_e2[0]$_DFFE_PP_/CLK
-   note: earliest   163.2 ps at u_write_port_0/word2[127]$_DFFE_PP_/CLK
-   note: SRAM clock pins from 202.9 to 204.7 ps
-   FAIL clock_tree_report: skew 89.6 ps over 80 ps
+   note: latest     361.9 ps at u_config/counter[0][7]$_SDFF_PP0_/CLK
+   note: earliest   270.2 ps at u_write_port_0/word2[69]$_DFFE_PP_/CLK
+   note: SRAM clock pins from 304.0 to 313.8 ps
+   FAIL clock_tree_report: insertion 361.9 ps over 350 ps, skew 91.7 ps over 80 ps
 
-The insertion delay (252.8 ps) meets the 350 ps target. The skew (89.6 ps)
-misses the 80 ps target by 9.6 ps, between the registers behind the write
-ports' clock gates (earliest) and the rebuild array's (latest). The hold
-misses that remain at FF are between registers on those branches.
+Both targets are missed, the insertion delay by 11.9 ps and the skew by
+11.7 ps. The latest sinks are the 383 registers without a clock gate, which
+are scattered over the die and get a shallow tree with long last wires; the
+earliest are behind the write ports' clock gates. The hold misses that remain
+at FF are between registers on those branches. About fifteen clock-tree
+settings were tried on copies of the placement (clustering, buffer distance,
+fixed levels); the best reached about 73 ps on run P2's placement and 91 to
+100 ps on P3's, so settings alone do not close it. The next fix is a trunk
+built by script for the ungated registers.
 
 2. Global routes
 ================

@@ -22,8 +22,11 @@ if { [catch {
   read_corner_liberty
   read_macro_database
   read_sdc $sdc
-  load_parasitics
+
+  # Clocks are propagated before the estimate, or the clock nets of an
+  # unrouted database are estimated without their wires.
   set_propagated_clock [all_clocks]
+  load_parasitics
   unset_timing_derate
   if { abs([sta::unit_scale time] - 1e-12) > 1e-15 } {
     check_fail "time unit is not 1 ps"

@@ -39,7 +39,7 @@ depends on them an estimate.
 | Testbench, nine runs on the RTL | Pass (`make bench`) |
 | Mutants and coverage | 29 of 30 and 20 of 20 caught, 100% lines and branches |
 | Placement at SS with scan, clock gates and OCV | WNS +4.0 ps (run P2) |
-| Clock tree | Built (run C1): insertion 252.8 ps, skew 89.6 ps against 80 ps, hold at FF -53.1 ps |
+| Clock tree | Built (run C1): insertion 361.9 ps against 350 ps, skew 91.7 ps against 80 ps, hold at FF -53.1 ps |
 | Global route | No overflow, setup repaired (run G2) |
 | Detailed route, GDS | Open |
 | Full sign-off run | Not run yet |
@@ -61,8 +61,8 @@ Each figure names the run that produced it. Runs P1 and P2 are recorded in
 | Cells | about 50,000 | 42,217 after synthesis, 42,342 placed | runs S3, P2 |
 | Setup at SS, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +4.0 ps placed, ideal clock | run P2 |
 | Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | -11.0 ps at SS, -53.1 ps at FF after the tree, estimated | run C1 |
-| Clock insertion delay at SS | at most 350 ps | 252.8 ps, estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
-| Clock skew at SS | at most 80 ps | 89.6 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
+| Clock insertion delay at SS | at most 350 ps | 361.9 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
+| Clock skew at SS | at most 80 ps | 91.7 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
 | Port budgets (470, 590, 530, 420 ps) | met | constraints written; judged only after routing | |
 | SLVT share | at most 32% | 0.0% after synthesis | `scripts/check_vt_mix.py` on run S3 |
 | Static IR drop per rail, 4 mW per SRAM | at most 2.5% | open | |
