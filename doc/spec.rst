@@ -220,7 +220,10 @@ one edge before the newer stripe can be. A queue therefore holds at most one
 stripe for a cell that is not in flight, and the last completed stripe for a
 cell is the one that remains.
 
-A stripe that removes an older one takes over the older stripe's age. Without
+A stripe that removes an older one takes over the older stripe's age. So does
+a stripe that completes on the edge that registers the grant of an older
+stripe of its cell at its own port's head, which is then written anyway, so
+the newer stripe is due at once. Without
 this, two ports that keep rewriting one cell faster than the deferral limit
 would restart the age on every stripe and the cell would never be committed.
 Every stripe behind the head is younger than the head unless it took over an

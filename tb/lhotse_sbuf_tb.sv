@@ -214,6 +214,7 @@ module lhotse_sbuf_tb;
   bit [7:0] rd_cells [4][$];
   read_t    reads [4][$];
   bit [7:0] tag_next [4];
+  longint   rd_hold [4];
   bit       ready_ring [4][16];
   bit       accept_ring [4][16];
   longint   rd_accepts [4];
@@ -234,6 +235,11 @@ module lhotse_sbuf_tb;
 
   // reads around an exactly known commit edge
   commit_check_t commit_checks [$];
+
+  // cells whose contents are known exactly
+  cell_t    exact_data [int];
+  longint   exact_from;
+  int       exact_checked;
 
   // configuration chain
   packet_t     cfg_queue [$];
@@ -542,6 +548,13 @@ module lhotse_sbuf_tb;
         fail($sformatf("rd%0d addr %0d read new contents before the deferral limit", p, hold_cell));
     end
 
+    if (exact_data.exists(reads[p][index].addr) && access >= exact_from) begin
+      exact_checked++;
+      if (rd_rsp_data[p] != exact_data[reads[p][index].addr][reads[p][index].word])
+        fail($sformatf("rd%0d addr %0d word %0d: %h, the cell holds %h", p, reads[p][index].addr,
+             reads[p][index].word, rd_rsp_data[p], exact_data[reads[p][index].addr][reads[p][index].word]));
+    end
+
     foreach (commit_checks[k])
       if (commit_checks[k].addr == reads[p][index].addr && access >= commit_checks[k].from &&
           access <= commit_checks[k].to)
@@ -577,11 +590,13 @@ module lhotse_sbuf_tb;
            commit_checks[k].addr, word, access, rd_rsp_data[p], old_data, new_data));
   endfunction
 
-  // commit of addr on an edge from write_first to write_last
-  function automatic void expect_commit(int addr, longint write_first, longint write_last, cell_t old_data, cell_t new_data);
+  // commit of addr on an edge from write_first to write_last, checked by reads from from to to
+  function automatic void expect_commit(int addr, longint write_first, longint write_last, cell_t old_data, cell_t new_data,
+                                        longint from = -1, longint to = -1);
     commit_check_t check;
-    check = '{addr: addr, from: edge_count, write_first: write_first, write_last: write_last, to: write_last + 20,
-              old_data: old_data, new_data: new_data, last_before: -1, first_after: NEVER};
+    check = '{addr: addr, from: (from < 0) ? edge_count : from, write_first: write_first, write_last: write_last,
+              to: (to < 0) ? write_last + 20 : to, old_data: old_data, new_data: new_data, last_before: -1,
+              first_after: NEVER};
     commit_checks.push_back(check);
   endfunction
 
@@ -836,7 +851,7 @@ module lhotse_sbuf_tb;
       rd_req_word[p] = 2'($urandom);
       rd_req_tag[p] = 8'($urandom);
       accept_ring[p][x % 16] = 1'b0;
-      if (rd_queue[p].size() == 0)
+      if (rd_queue[p].size() == 0 || x < rd_hold[p])
         continue;
       rd_req_valid[p] = rd_queue[p][0].valid;
       if (!rd_queue[p][0].valid) begin
@@ -1279,6 +1294,116 @@ module lhotse_sbuf_tb;
   endtask
 
   // ===========================================================================
+  // Commits in flight when a newer stripe completes
+  // ===========================================================================
+
+  // request accepted on at_edge
+  task automatic place_read(int p, bit [7:0] addr, int word, longint at_edge);
+    if (at_edge < edge_count + 2)
+      fail($sformatf("rd%0d request for edge %0d placed after edge %0d", p, at_edge, edge_count));
+    rd_hold[p] = at_edge;
+    read(p, addr, word);
+  endtask
+
+  // addr holds data, read directly and rebuilt, and every other written cell is unchanged
+  task automatic check_contents(int addr, cell_t data, int other);
+    bit [15:0] old_count;
+    bit [15:0] new_count;
+    bit        rebuilt;
+    int        port;
+    int        checked;
+    wait_reads();
+    wait_settled();
+    exact_data.delete();
+    for (int c = 0; c < 64; c++)
+      if (c != addr && model.written(c))
+        exact_data[c] = model.newest_data(c);
+    exact_data[addr] = data;
+    exact_from = edge_count;
+    checked = exact_checked;
+
+    for (int w = 0; w < 4; w++)
+      read_group(addr, w, -1, 0, -1, 0, -1, 0);
+
+    // The read priority decides which of the two reads is rebuilt, so the pair
+    // is repeated on two port pairs until the rebuild counter shows addr's read.
+    for (int w = 0; w < 4; w++) begin
+      rebuilt = 1'b0;
+      for (int n = 0; n < 6 && !rebuilt; n++) begin
+        port = (n % 2 == 0) ? 1 : 3;
+        cfg_read_value(4 + port, old_count);
+        if (port == 1)
+          read_group(other, w, addr, w, -1, 0, -1, 0);
+        else
+          read_group(-1, 0, -1, 0, other, w, addr, w);
+        cfg_read_value(4 + port, new_count);
+        rebuilt = (new_count != old_count);
+      end
+      if (!rebuilt)
+        fail($sformatf("addr %0d word %0d was never read rebuilt", addr, w));
+    end
+
+    for (int c = 0; c < 64; c++)
+      for (int w = 0; w < 4; w++)
+        read(w, 8'(c), w);
+    wait_reads();
+    if (exact_checked - checked < 264)
+      fail($sformatf("only %0d reads checked against known contents", exact_checked - checked));
+    exact_data.delete();
+    exact_from = NEVER;
+  endtask
+
+  // Port 0's commit of addr is granted with no read waiting, on the edge that
+  // completes port 1's stripe of addr, so it is still written, one edge ahead.
+  // With observe set, reads on either side of the second commit see both stripes.
+  task automatic cross_in_flight(int addr, bit observe, output cell_t newest);
+    cell_t  old_data;
+    cell_t  data [2];
+    longint first;
+    old_data = settled_data(addr);
+    data[0] = random_data::stripe();
+    data[1] = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(0, 8'(addr), data[0], first);
+    place_cell(1, 8'(addr), data[1], first + 1);
+    if (observe) begin
+      place_read(0, 8'(addr), 0, first + 4);
+      place_read(1, 8'(addr), 1, first + 6);
+      expect_commit(addr, first + 7, first + 7, data[0], data[1], first + 5, first + 20);
+    end
+    placed(0, first + 3);
+    placed(1, first + 4);
+    if (observe)
+      close_checks();
+    newest = data[1];
+  endtask
+
+  // Behind waiting reads, port p's newer stripe of addr completes on the edge
+  // that registers the grant of its older one. The older stripe is still written
+  // on its T + L + 2, and the reads granted next see it.
+  task automatic timed_in_flight(int p, int addr, int limit, output cell_t newest);
+    cell_t  old_data;
+    cell_t  data [2];
+    longint done;
+    watch(addr, addr, addr, addr);
+    cycles(8);
+    old_data = settled_data(addr);
+    data[0] = random_data::stripe();
+    data[1] = random_data::stripe();
+    done = edge_count + 6;
+    place_cell(p, 8'(addr), data[0], done - 3);
+    placed(p, done);
+    place_cell(p, 8'(addr), data[1], done + limit - 2);
+    placed(p, done + limit + 1);
+    expect_commit(addr, done + limit + 2, done + limit + 2, old_data, data[0], -1, done + limit + 3);
+    // The design hands the in-flight stripe's age to the newer one, which is then
+    // written soon after it, so only the newer stripe's own T + L + 2 bounds it.
+    expect_commit(addr, done + limit + 4, done + 2 * limit + 3, data[0], data[1], done + limit + 3);
+    close_checks();
+    newest = data[1];
+  endtask
+
+  // ===========================================================================
   // Tests
   // ===========================================================================
 
@@ -1447,7 +1572,7 @@ module lhotse_sbuf_tb;
           fail($sformatf("rebuild of D%0d without bank %0d not exercised", t, x));
   endtask
 
-  // Reads of queued cells, repeated and crossing writes of one addr, clearing overwrite
+  // Reads of queued cells, repeated and crossing writes of one addr, commits in flight, clearing overwrite
   task automatic test_ordering();
     cell_t  old_data;
     cell_t  data;
@@ -1553,6 +1678,26 @@ module lhotse_sbuf_tb;
       wait_writes();
       wait_reads();
     end
+
+    // Counterexample of the protocol model: port 0's idle-time commit of 0x10 is
+    // registered on the edge on which port 1 completes a newer stripe of 0x10
+    wait_settled();
+    cfg_write(REG_DEFER, 16'(DEFER_RESET));
+    wait_config();
+    cycles(4);
+    wait_settled();
+    cross_in_flight(8'h10, 1'b0, data);
+    check_contents(8'h10, data, 8'h11);
+    cross_in_flight(8'h10, 1'b1, data);
+    check_contents(8'h10, data, 8'h12);
+
+    // same counterexample on one port, the older stripe due behind waiting reads
+    cfg_write(REG_DEFER, 16'd8);
+    wait_config();
+    cycles(4);
+    timed_in_flight(0, 8'h20, 8, data);
+    stop_streams();
+    check_contents(8'h20, data, 8'h21);
     read_counters();
   endtask
 
@@ -1919,6 +2064,9 @@ module lhotse_sbuf_tb;
     stall_cycles = 0;
     stall_measure = 1'b0;
     tag_next = '{8'h00, 8'h00, 8'h00, 8'h00};
+    rd_hold = '{0, 0, 0, 0};
+    exact_from = NEVER;
+    exact_checked = 0;
     rd_accepts = '{0, 0, 0, 0};
     responses = '{0, 0, 0, 0};
     window_words = 0;
