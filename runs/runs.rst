@@ -34,4 +34,6 @@ followed.
 C1's WNS and TNS are those before the repair that follows the tree; after it,
 the flow reported its worst hold slack at FF as -53.1 ps. G1 was stopped, so its
 row gives the worst hold slack that its repair could not move (h). Detailed
-routing of G2 was still running when this table was last written.
+routing of G2 was still running when this table was last written: its first
+pass ended with about 9,000 violations to be cleared by the later passes, and
+no final database existed.
