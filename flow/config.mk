@@ -121,8 +121,38 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
                   -distance_between_buffers 50 -num_static_layers 3 \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 40
 
-# Hold is repaired from the clock tree on
+# Long star nets of the tree are split (a load's wire above 40 ps) or their
+# buffer moved to its loads (above 15 ps), then delay buffers that leave a
+# whole branch more than 60 ps above the earliest sink are removed
+# (flow/scripts/clock_tune.tcl, from cts_repair.tcl).
+export CLOCK_SPLIT_WIRE_PS   = 40
+export CLOCK_MOVE_WIRE_PS    = 15
+export CLOCK_SPLIT_RADIUS_UM = 20
+export CLOCK_SPLIT_NEAR_UM   = 15
+export CLOCK_SPLIT_BUFFER    = $(CTS_BUF_LIST)
+export CLOCK_TRIM_CEILING_PS = 60
+
+# Hold is repaired from the clock tree on. The repair is bounded, since it
+# held one endpoint (scan_in[7] into its chain) for thousands of iterations
+# and stopped at the buffer limit; flow/scripts/hold_patch.tcl then puts one
+# buffer a pass in front of each register input still within the margin.
 export HOLD_SLACK_MARGIN      = 15
+export CTS_HOLD_MAX_ITERATIONS = 4000
+export HOLD_PATCH_SETUP_ROOM  = 50
+export HOLD_PATCH_PASSES      = 6
+export HOLD_PATCH_BUFFER      = BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The flow's own repair at global route is replaced by the same steps with
+# the hold repair bounded (flow/scripts/grt_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR  = 1
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_HOLD_MAX_ITERATIONS  = 500
+
+# Hold repair on the routed database, when it is run (make eco-from-route)
+export ECO_HOLD_MAX_ITERATIONS  = 500
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan place place-image floorplan-check cts cts-from-place cts-report \
-        route route-from-cts final final-from-route final-image views flow-clean
+        route route-from-cts eco-from-route final final-from-route final-image views flow-clean
 
 synth:
 	$(ORFS) synth
@@ -76,6 +76,14 @@ route: cts
 
 route-from-cts:
 	$(ORFS) do-route
+
+# Hold repair on the routed database (flow/scripts/eco_hold.tcl). It starts
+# from the database as detailed routing left it, saved as
+# 5_route_pre_eco.odb, and writes 5_route.odb again.
+eco-from-route:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc
+	test -e $(FLOW_RESULTS)/5_route.odb
 
 final: route
 	$(ORFS) finish

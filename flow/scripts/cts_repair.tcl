@@ -15,6 +15,23 @@ read_sdc $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Tree tuning
+# -----------------------------------------------------------------------------
+# Long star nets are split or their buffer moved to its loads, then delay
+# buffers that leave whole branches late are taken out (clock_tune.tcl).
+# The SDC is read again afterwards, since the port budgets count from the
+# tree's mean arrival.
+source [file join [file dirname [info script]] clock_tune.tcl]
+clock_tune::run
+estimate_parasitics -placement
+clock_tune::trim
+detailed_placement
+utl::info FLW 978 "Placement violations after tree tuning [check_placement -verbose]."
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
@@ -24,8 +41,13 @@ report_tns -max -digits 1
 # -----------------------------------------------------------------------------
 # scan_en is free in this SDC, so shift paths get hold repair too. The SRAM
 # inputs need 50 ps of hold at every corner, which the Liberty view carries.
+# The hold repair is bounded, and the endpoints that it leaves get a delay
+# buffer each by hold_patch.tcl.
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations $::env(CTS_HOLD_MAX_ITERATIONS) -max_buffer_percent 30
+source [file join [file dirname [info script]] hold_patch.tcl]
+hold_patch::run $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(HOLD_PATCH_PASSES) \
+  $::env(HOLD_PATCH_BUFFER)
 
 detailed_placement
 utl::info FLW 965 "Placement violations [check_placement -verbose]."

@@ -1,0 +1,115 @@
+# =============================================================================
+# eco_hold.tcl : hold repair on the routed database, as a scripted stage
+# =============================================================================
+# Reads 5_route.odb of the variant, extracts it, repairs what is left of
+# setup and hold at both corners with the extracted parasitics, legalizes the
+# new buffers, clears the wires of every net whose pins were added or moved,
+# routes those nets again (incremental global and detailed route) and
+# writes 5_route.odb back. The database as routed is kept as
+# 5_route_pre_eco.odb, and the stage always starts from that copy, so that
+# running it twice gives the same result.
+#
+# Run through the flow's 'run' target (flow.mk: eco-from-route).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set pre $::env(RESULTS_DIR)/5_route_pre_eco.odb
+if { ![file exists $pre] } {
+  file copy $::env(RESULTS_DIR)/5_route.odb $pre
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
+}
+file copy -force $pre $::env(RESULTS_DIR)/5_eco_input.odb
+file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_eco_input.sdc
+load_design 5_eco_input.odb 5_eco_input.sdc
+
+# Constraints against the routed tree, as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Extraction, one SPEF read for each corner
+# -----------------------------------------------------------------------------
+proc eco_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+eco_extract 5_eco_before
+
+proc eco_report { label } {
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+      utl::info FLW 990 [format "%s: worst %s slack at the %s corner %.1f" $label $delay $corner [get_property $path slack]]
+    }
+  }
+}
+eco_report "Routed"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
+detailed_placement
+utl::info FLW 991 "Placement violations after repair [check_placement -verbose]."
+
+# Nets of every instance that is new, resized or moved lose their wires
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 992 "Instances added, resized or moved: $changed; nets to route again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# -----------------------------------------------------------------------------
+# Routing, fill and supplies
+# -----------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+set end_iteration 64
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 993 "Nets are left unrouted after the ECO"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_eco_after
+eco_report "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file delete $::env(RESULTS_DIR)/5_eco_input.odb $::env(RESULTS_DIR)/5_eco_input.sdc

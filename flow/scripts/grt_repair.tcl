@@ -1,0 +1,42 @@
+# =============================================================================
+# grt_repair.tcl : repair with global-route parasitics, hold bounded
+# =============================================================================
+# Takes the place of the flow's own repair at global route
+# (SKIP_INCREMENTAL_REPAIR = 1). The steps are the flow's: repair_design,
+# setup, hold, each followed by legalization and an incremental route. The
+# hold repair is bounded by GRT_HOLD_MAX_ITERATIONS, because on the first
+# tree it stopped improving its worst endpoint for over 1,000 iterations
+# (run G1); whatever it leaves is reported here and judged by sign-off.
+
+proc grt_repair_route { report } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_design_helper
+grt_repair_route congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_MAX_ITERATIONS) -max_buffer_percent 30
+source [file join [file dirname [info script]] hold_patch.tcl]
+hold_patch::run $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(HOLD_PATCH_PASSES) \
+  $::env(HOLD_PATCH_BUFFER)
+grt_repair_route congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+    utl::info FLW 981 [format "Worst %s slack at the %s corner after global-route repair %.1f" \
+                         $delay $corner [get_property $path slack]]
+  }
+}
+report_tns -max -digits 1
+report_design_area
