@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: synth floorplan place place-image floorplan-check cts cts-from-place cts-report \
-        route route-from-cts eco-from-route final final-from-route final-image views flow-clean
+        route route-from-cts route-from-grt eco-from-route final final-from-route final-image views flow-clean
 
 synth:
 	$(ORFS) synth
@@ -71,11 +71,20 @@ cts-report:
 	  $(FLOW_CHECKS)/clock_tree_report.tcl > /dev/null; \
 	  status=$$?; grep -E "^(note|FIGURE|PASS|FAIL)" $(FLOW_REPORTS)/4_cts_clock.log; exit $$status
 
+# Detailed routing runs on more threads than the other stages (about 20 GB
+# at 8 threads); the thread count of each stage is fixed, so runs repeat.
+FLOW_ROUTE_CORES ?= 14
+ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(FLOW_ROUTE_CORES),$(ORFS))
+
 route: cts
-	$(ORFS) route
+	$(MAKE) -f $(FLOW_DIR)/flow.mk route-from-cts
 
 route-from-cts:
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(MAKE) -f $(FLOW_DIR)/flow.mk route-from-grt
+
+route-from-grt:
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair on the routed database (flow/scripts/eco_hold.tcl). It starts
 # from the database as detailed routing left it, saved as
