@@ -384,6 +384,23 @@ and to the clock pins of the six SRAMs, built to the insertion delay and skew
 targets of Section 8. Every copy has the same tree and therefore the same
 insertion delay, and the top level balances its own tree to it.
 
+The tree is built in four steps, all scripted in the flow's clock-tree
+stage:
+
+1. The SRAM clock pins are taken off the clock net, and the tree builder
+   makes one tree with BUFx12 SLVT buffers, the clock gates taken as sinks
+   in pairs within 40 um, three fixed H-tree levels and a buffer at least
+   every 50 um.
+2. Each SRAM clock pin is joined to the nearest leaf net of the ungated
+   register tree through a buffer of its own.
+3. The tree is tuned: nets whose latest load sees more than 40 ps of wire are
+   split by place, leaf buffers left away from their registers are moved to
+   them, and delay buffers that leave whole branches late are removed.
+4. The SDC is read again, so that the port budgets count from the tuned
+   tree's mean arrival, and setup and hold are repaired at SS and FF.
+
+The runs that led to this order are recorded with the run table.
+
 10.5 Stage budgets
 ------------------
 

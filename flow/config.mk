@@ -132,10 +132,12 @@ export CLOCK_SPLIT_NEAR_UM   = 15
 export CLOCK_SPLIT_BUFFER    = $(CTS_BUF_LIST)
 export CLOCK_TRIM_CEILING_PS = 60
 
-# Hold is repaired from the clock tree on. The repair is bounded, since it
-# held one endpoint (scan_in[7] into its chain) for thousands of iterations
-# and stopped at the buffer limit; flow/scripts/hold_patch.tcl then puts one
-# buffer a pass in front of each register input still within the margin.
+# Hold is repaired from the clock tree on. The repair held one endpoint
+# (scan_in[7] into its chain) for thousands of iterations and stopped at the
+# buffer limit, so the limit is raised (30%), and flow/scripts/hold_patch.tcl
+# then puts one buffer a pass in front of each register input still within
+# the margin. The iteration bound is passed too, but the hold repair ran past
+# it (7,586 iterations on run C2).
 export HOLD_SLACK_MARGIN      = 15
 export CTS_HOLD_MAX_ITERATIONS = 4000
 export HOLD_PATCH_SETUP_ROOM  = 50

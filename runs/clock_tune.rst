@@ -127,9 +127,15 @@ limit after 9,758 buffers::
    [INFO RSZ-0032] Inserted 9758 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-The repair is now bounded to 4,000 iterations, and flow/scripts/hold_patch.tcl
-puts one BUFx2 in front of every register input still within the margin,
-pass by pass, where the endpoint keeps 50 ps of setup slack::
+The second attempt raised the buffer limit (``-max_buffer_percent 30``) and
+asked for at most 4,000 iterations. The iteration bound did not stop the hold
+repair: it ran 7,586 iterations, one for each endpoint found, and ended by
+itself. Its worst endpoint stayed at -35.0 ps from iteration 100 on, and the
+total fell from -2,097 ps at iteration 3,000 to -1,246 ps at the end while
+about 4,000 more buffers went in, so the bound is listed as not working and
+the buffer count as a weakness. flow/scripts/hold_patch.tcl then puts one
+BUFx2 in front of every register input still within the margin, pass by
+pass, where the endpoint keeps 50 ps of setup slack::
 
    [INFO RSZ-0032] Inserted 7761 hold buffers.
    [INFO FLW-0985] Hold patch pass 1: 1717 endpoints within 15 ps, 1716 buffers added, 1 left (ports or setup)

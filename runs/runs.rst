@@ -29,6 +29,7 @@ followed.
    C1     P3                              clock tree   -174.3    -1,534     -53.1     n/a       n/a   n/a     15,733      cts_grt_first.rst
    G1     C1, hold repair at GRT          global rt.   -134 (h)  n/a        -134.1    0         n/a   n/a     n/a         cts_grt_first.rst
    G2     C1, setup repair only           global rt.   0         0          open      0         n/a   n/a     n/a         cts_grt_first.rst
+   C2     P3, tree tuned, hold bounded    clock tree   +3.3      0          +13.0     n/a       n/a   n/a     15,705      clock_tune.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

@@ -41,7 +41,8 @@ report_tns -max -digits 1
 # -----------------------------------------------------------------------------
 # scan_en is free in this SDC, so shift paths get hold repair too. The SRAM
 # inputs need 50 ps of hold at every corner, which the Liberty view carries.
-# The hold repair is bounded, and the endpoints that it leaves get a delay
+# The hold repair gets a raised buffer limit and an iteration bound (which
+# it ran past on run C2), and the endpoints that it leaves get a delay
 # buffer each by hold_patch.tcl.
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations $::env(CTS_HOLD_MAX_ITERATIONS) -max_buffer_percent 30

@@ -3,10 +3,12 @@
 # =============================================================================
 # Takes the place of the flow's own repair at global route
 # (SKIP_INCREMENTAL_REPAIR = 1). The steps are the flow's: repair_design,
-# setup, hold, each followed by legalization and an incremental route. The
-# hold repair is bounded by GRT_HOLD_MAX_ITERATIONS, because on the first
-# tree it stopped improving its worst endpoint for over 1,000 iterations
-# (run G1); whatever it leaves is reported here and judged by sign-off.
+# setup, hold, each followed by legalization and an incremental route. On
+# the first tree the hold repair stopped improving its worst endpoint for
+# over 1,000 iterations (run G1). It is given GRT_HOLD_MAX_ITERATIONS and a
+# raised buffer limit, although the iteration bound did not stop it after
+# the tree (run C2), and hold_patch.tcl mends the endpoints that it leaves.
+# Whatever is left is reported here and judged by sign-off.
 
 proc grt_repair_route { report } {
   global_route -start_incremental
