@@ -9,8 +9,8 @@ Lhotse-SBUF Design Review
 1. Findings
 ===========
 
-The plan was reviewed twice against the requirements, each time by reviewers
-who had no part in it and who worked concrete cases through it. Every finding
+The plan was reviewed twice against the requirements, each time by working
+concrete cases through it. Every finding
 below held for the plan as reviewed. The next table gives the failing case, its
 severity, the fix that is now in the specification, and the test or run that
 covers it.
