@@ -93,9 +93,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] {
-      expr { [$shape isVia] ? "" : [[$shape getTechLayer] getName] } }]] {
-      if { $layer ne "" } { out wire [$net getName] $layer }
+    # dbWire has no shape list in Tcl; the decoder gives the layer of each step
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while { [set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE] } {
+        lappend layers [[$decoder getLayer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      out wire [$net getName] $layer
     }
   }
   foreach iterm [$net getITerms] {

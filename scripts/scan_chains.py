@@ -51,8 +51,13 @@ module scan_shift_tb;
       checked[chain] = 0;
     end
 
+    // Outputs are read and inputs change in the middle of the low phase, half
+    // a phase from either clock edge. Changed at the rising edge, as before,
+    // scan_in raced the clock: in this zero-delay netlist a chain whose first
+    // scan input sits behind more hold buffers than the clock tree has levels
+    // took the old value and read one cycle late.
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      #{half};
+      #{quarter};
       for (chain = 0; chain < {chains}; chain = chain + 1) begin
         position = cycle - length[chain];
         if (length[chain] > 0 && position >= 0 && position < {bits}) begin
@@ -66,6 +71,7 @@ module scan_shift_tb;
         end
         scan_in[chain] = cycle < {bits} ? pattern[chain][cycle] : 1'b0;
       end
+      #{quarter};
       clk = 1'b1;
       #{half};
       clk = 1'b0;
@@ -233,7 +239,7 @@ def main():
                   f"    inverting[{index}] = 1'b{int(inverted)};"]
     cycles = max(lengths, default=0) + PATTERN_BITS + 2
     text = TESTBENCH.format(top=module.name, chains=CHAINS, bits=PATTERN_BITS, cycles=cycles,
-                            half=arguments.period_ns / 2, declarations="\n".join(declarations),
+                            half=arguments.period_ns / 2, quarter=arguments.period_ns / 4, declarations="\n".join(declarations),
                             connections=",\n".join(connections), unknown="\n".join(unknown),
                             setup="\n".join(setup))
     with open(arguments.testbench, "w") as handle:
