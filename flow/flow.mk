@@ -90,7 +90,7 @@ route-from-grt:
 # from the database as detailed routing left it, saved as
 # 5_route_pre_eco.odb, and writes 5_route.odb again.
 eco-from-route:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc
 	test -e $(FLOW_RESULTS)/5_route.odb
 

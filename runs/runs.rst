@@ -30,11 +30,18 @@ followed.
    G1     C1, hold repair at GRT          global rt.   -134 (h)  n/a        -134.1    0         n/a   n/a     n/a         cts_grt_first.rst
    G2     C1, setup repair only           global rt.   0         0          open      0         n/a   n/a     n/a         cts_grt_first.rst
    C2     P3, tree tuned, hold bounded    clock tree   +3.3      0          +13.0     n/a       n/a   n/a     15,705      clock_tune.rst
+   G3     C2, repair hook                 global rt.   -11.0     -23.4      -9.9      0         n/a   54,228  16,170      route_final.rst
+   R2     G3                              det. route   n/a       n/a        n/a       n/a       0     59,689  16,170      route_final.rst
+   F1     R2, sign-off                    final        -45.2     -1,693     -11.6     n/a       98    59,689  16,170      route_final.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
-the flow reported its worst hold slack at FF as -53.1 ps. G1 was stopped, so its
+the flow reported its worst hold slack at FF as -53.1 ps. From C2 on, the
+figures are those after each stage's repair: the flow's own at C2 and G3,
+and the sign-off command's at F1 (setup at SS, hold at FF, DRC markers of
+the deck judged by sign-off). Cells at R2 and F1 are counted without taps,
+fill and decap (scripts/check_vt_mix.py); sign-off's size check counts 38,910.
+G1 was stopped, so its
 row gives the worst hold slack that its repair could not move (h). Detailed
-routing of G2 was still running when this table was last written: its first
-pass ended with about 9,000 violations to be cleared by the later passes, and
-no final database existed.
+routing of G2 was stopped in its second pass when G3 was ready, since two
+detailed routes do not fit in memory together.

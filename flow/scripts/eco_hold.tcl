@@ -1,8 +1,9 @@
 # =============================================================================
 # eco_hold.tcl : hold repair on the routed database, as a scripted stage
 # =============================================================================
-# Reads 5_route.odb of the variant, extracts it, repairs what is left of
-# setup and hold at both corners with the extracted parasitics, legalizes the
+# Reads 5_route.odb of the variant, extracts it, repairs slew and capacitance
+# and what is left of setup and hold at both corners with the extracted
+# parasitics, legalizes the
 # new buffers, clears the wires of every net whose pins were added or moved,
 # routes those nets again (incremental global and detailed route) and
 # writes 5_route.odb back. The database as routed is kept as
@@ -61,6 +62,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
 detailed_placement

@@ -9,65 +9,78 @@ east edge, and passes a configuration chain from north to south. A read is
 served from its own bank or rebuilt from any four others in the same six
 cycles. The switch places 64 copies in two abutted columns.
 
-![Placement after the clock tree, cells coloured by unit](runs/layout_cts.png)
+![Routed macro, cells coloured by unit](runs/layout_final.png)
 
-The picture shows run C1 (placement after the clock tree, commit 8baca11):
-write ports and encoder in blue and purple on the west, configuration in
-brown, the rebuild array in green along the north band and in the channels,
-bank registers in orange at the channels, the scheduler in red and the read
-ports in pink, olive, cyan and grey on the east. The six SRAMs (hatched) stand
-flush south as three facing pairs, P0 and P1 on the west. The reserved M7
-stripes are hatched grey and the signal pins red. It is made by `make picture`.
+The picture shows the routed macro of run F1 (RTL 8baca11, flow of commit
+045f529): write ports and encoder in blue and purple on the west,
+configuration in brown, the rebuild array in green along the north band and
+in the channels, bank registers in orange at the channels, the scheduler in
+red and the read ports in pink, olive, cyan and grey on the east. The six
+SRAMs (hatched) stand flush south as three facing pairs, P0 and P1 on the
+west. The reserved M7 stripes are hatched grey and the signal pins red. It
+is made by `make picture PICTURE_STAGE=6_final`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the specification, the
-testbench, the protocol models and the flow through placement are complete at
-full size (depth 3, 42,217 synthesized cells and six SRAMs). The first clock
-tree and global route are done (runs C1 and G2). Detailed routing had not
-finished when this was written, so no GDS, hand-off view or full sign-off run
-exists yet. Every open item is listed in `signoff/pending` with its reason.
-With one level, there is no flat timing across a hierarchy to run. The
-fakeram_256x128 SRAMs have no layout in the kit, so the GDS will hold them as
+The design is **not signed off**. It is laid out at full size (depth 3, six
+SRAMs) to a routed database and a GDS with no routing violations, and the
+full sign-off command has run on it (run F1): 23 checks pass, and the open
+items below are each listed in `signoff/pending` with their figure and
+cause. The largest are the IR drop and the routed clock tree. With one
+level, there is no flat timing across a hierarchy to run. The
+fakeram_256x128 SRAMs have no layout in the kit, so the GDS holds them as
 empty references, and their typical-only Liberty makes every figure that
-depends on them an estimate.
+depends on them an estimate. The RTL was frozen at 8baca11 and has not
+changed since.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, floorplan, integration notes, review table | Written (`doc/`) |
 | Protocol models (messages, scheduler pipeline) | Pass, `make model` |
-| Testbench, nine runs on the RTL | Pass (`make bench`) |
-| Mutants and coverage | 29 of 30 and 20 of 20 caught, 100% lines and branches |
-| Placement at SS with scan, clock gates and OCV | WNS +4.0 ps (run P2) |
-| Clock tree | Built (run C1): insertion 361.9 ps against 350 ps, skew 91.7 ps against 80 ps, hold at FF -53.1 ps |
-| Global route | No overflow, setup repaired (run G2) |
-| Detailed route, GDS | Open |
-| Full sign-off run | Not run yet |
-| Liberty views and LEF abstract | Not built yet |
+| Testbench, nine runs on the RTL | Pass (`make bench`, and in run F1) |
+| Mutants and coverage | 29 of 30 and 20 of 20 caught, 100% lines and branches (run F1 sign-off) |
+| Gate-level simulation, equivalence, structure, crossings | Pass on the final netlist (run F1) |
+| Clock tree | Built and tuned by script (run C2); misses both targets once routed (open) |
+| Global and detailed route | No overflow (G3), no routing violations (R2), no antenna violations |
+| GDS, LEF, Liberty views, netlist, SPEF | Built by `make final views`; GDS passes LVS as sign-off reads it, 98 M7 width markers open |
+| Full sign-off run | Run F1: 23 checks pass; slack, electrical, clocks, IR, DRC and the IR goal open |
+| Project checks | Scan shift, scan timing, four-state, SLVT share and floorplan pass; clock tree and Liberty views fail |
+| Routed-database hold repair | Written (`make eco-from-route`), not run |
+
+Open, in order of weight (details in `signoff/pending` and `runs/route_final.rst`):
+
+1. Static IR drop 11.9% on VSS and 7.8% on VDD against 2.5% (and the block's goal of 1.0%), worst beside the SRAM row.
+2. Routed clock tree: 413.9 ps of insertion and 146.4 ps of skew at SS against 350 and 80. The tree was tuned on the placement estimate (333.0 and 72.6 ps, run C2) and its routed nets are longer; sign-off's port skew (83.5 ps against 58.8) and clock slew at TT (231 ps against 60) follow from it.
+3. Setup at SS -45.2 ps on 103 endpoints, hold -7.5 ps at SS and -11.6 ps at FF on 5 endpoints, in both modes (so R6 is open).
+4. 233 data pins over the slew limit, 10 scan ports with no buffer, 98 markers of M7.W.2.
+5. Liberty views differ from the routed macro by up to 22.4 ps (limit 5 ps).
+6. About 11,000 hold buffers in all (9,906 after the tree, 1,247 at global route). On the trial tree, 5,046 of the 8,416 endpoints within the hold margin were scan inputs: the chains are stitched by place across clock branches.
 
 ## Targets and results
 
-Each figure names the run that produced it. Runs P1 and P2 are recorded in
-`runs/`, and the bench figures come from the sign-off bench check of commit
-8baca11 and later (`make bench`; the last run was on the commit that adds this README).
+Each figure names the run that produced it; runs are recorded in `runs/`.
+Runs C2 to F1 used RTL 8baca11 and the flow of commit 045f529; the sign-off
+figures come from `signoff run signoff/lhotse_sbuf.toml --record` on run F1
+(`runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Read words per cycle, both write ports streaming | at least 1.0 | 1.563 | bench `workload` |
-| Write stall cycles while streaming | 0 | 0 | bench `workload`, `make depths` at depths 1 and 3 |
-| Read words per cycle, four banks | at least 4.0 | 4.000 | bench `peak` |
-| Read words per cycle, one bank | at least 2.0 | 2.000 | bench `conflict` |
-| Read latency, reads that did not wait | at most 7 cycles | 6 | bench `latency` |
-| Cells | about 50,000 | 42,217 after synthesis, 42,342 placed | runs S3, P2 |
-| Setup at SS, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +4.0 ps placed, ideal clock | run P2 |
-| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | -11.0 ps at SS, -53.1 ps at FF after the tree, estimated | run C1 |
-| Clock insertion delay at SS | at most 350 ps | 361.9 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
-| Clock skew at SS | at most 80 ps | 91.7 ps (miss), estimated from placement | run C1, `scripts/clock_tree_report.tcl` |
-| Port budgets (470, 590, 530, 420 ps) | met | constraints written; judged only after routing | |
-| SLVT share | at most 32% | 0.0% after synthesis | `scripts/check_vt_mix.py` on run S3 |
-| Static IR drop per rail, 4 mW per SRAM | at most 2.5% | open | |
-| Liberty views against the routed macro | within 5 ps | open | |
-| Outline | width 1.5 x height, 46% start | 213.84 x 142.56 um, 46.09% | run S3 floorplan |
+| Read words per cycle, both write ports streaming | at least 1.0 | 1.574 | F1 sign-off bench `workload` |
+| Write stall cycles while streaming | 0 | 0 | F1 sign-off bench, `make depths` at depths 1 and 3 |
+| Read words per cycle, four banks | at least 4.0 | 4.000 | F1 sign-off bench `peak` |
+| Read words per cycle, one bank | at least 2.0 | 2.000 | F1 sign-off bench `conflict` |
+| Read latency, reads that did not wait | at most 7 cycles | 6 | F1 sign-off bench `latency` |
+| Cells | about 50,000 | 42,234 after synthesis; 59,689 placed and routed without fill | F1 |
+| Setup at SS, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | -45.2 ps (miss), 103 endpoints | F1 sign-off |
+| Hold at SS and FF, 8 ps uncertainty | WNS at least 0 | -7.5 ps at SS, -11.6 ps at FF (miss), 5 endpoints | F1 sign-off |
+| Clock insertion delay at SS | at most 350 ps | 413.9 ps routed (miss); 333.0 ps placed | F1, C2, `scripts/clock_tree_report.tcl` |
+| Clock skew at SS | at most 80 ps | 146.4 ps routed (miss); 72.6 ps placed | F1, C2, `scripts/clock_tree_report.tcl` |
+| Port budgets (470, 590, 530, 420 ps) | met | constrained in both modes; the setup misses above include port paths (the worst starts at `wr1_valid`), not counted apart | F1 sign-off |
+| SLVT share | at most 32% | 2.34% | F1, `scripts/check_vt_mix.py` |
+| Static IR drop per rail, 4 mW per SRAM | at most 2.5% | VSS 11.9%, VDD 7.8% (miss) | F1 sign-off |
+| Liberty views against the routed macro | within 5 ps | up to 22.4 ps (miss) | F1, `scripts/compare_liberty.sh` |
+| Outline | width 1.5 x height, 46% start | 213.84 x 142.56 um; 53.7% of the core with macros once routed | F1, `scripts/check_floorplan.py` |
+| Routing | M2 to M7, no violations | M2 to M7, 0 violations, 0 antenna violations | R2, F1 |
 
 ## Building
 
@@ -86,11 +99,16 @@ checks for the rest.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts route final` | Clock tree, routing and the final database and GDS |
+| `make eco-from-route` | Hold and setup repair on the routed database (written, not yet run) |
 | `make views` | Hand-off views under `build/handoff` |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
-commit that froze the RTL (5 passed, 0 failed). `build/` is a work folder. Every result in it is rebuilt by `make` from the
+commit that froze the RTL (5 passed, 0 failed); it has not been run again on
+the later flow commits. From placement, run F1 took about 3 h 20 min:
+clock tree 8 min, global route 66 min (most of it in hold repair), detailed
+route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
+run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
 committed files.
 
 ## Repository
