@@ -26,7 +26,9 @@ The design is **not signed off**. It is laid out at full size (depth 3, six
 SRAMs) to a routed database and a GDS with no routing violations, and the
 full sign-off command has run on it (run F1): 23 checks pass, and the open
 items below are each listed in `signoff/pending` with their figure and
-cause. The largest are the IR drop and the routed clock tree. With one
+cause. With that list, the command's verdict on F1 is `SIGNOFF OPEN` (23
+passed; open: ir, drc, slack, clocks, electrical, goals), which is not a
+sign-off. The largest are the IR drop and the routed clock tree. With one
 level, there is no flat timing across a hierarchy to run. The
 fakeram_256x128 SRAMs have no layout in the kit, so the GDS holds them as
 empty references, and their typical-only Liberty makes every figure that
@@ -101,7 +103,7 @@ checks for the rest.
 | `make cts route final` | Clock tree, routing and the final database and GDS |
 | `make eco-from-route` | Hold and setup repair on the routed database (written, not yet run) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (its stages have been run one by one, as recorded in `runs/`, but not yet in one call from a clean checkout) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed); it has not been run again on
