@@ -128,11 +128,33 @@ Tcl) and now reads the wires' layers with odb's wire decoder.
 The Liberty views' clock-to-out is 8 to 22 ps below the macro's on the scan
 and configuration outputs; the cause is not analysed.
 
-5. Open
+5. Routed-database repair (E1)
+==============================
+
+``make eco-from-route`` was started on a copy of F1's routed database. With
+extracted parasitics and the flow's SDC read against the routed tree, it
+repaired 68 slew violations with 48 buffers, 7 setup endpoints and 819 hold
+endpoints within the 15 ps margin (255 buffers)::
+
+   [INFO FLW-0990] Routed: worst max slack at the slow corner -33.9
+   [INFO FLW-0990] Routed: worst min slack at the slow corner -33.8
+   [INFO FLW-0990] Routed: worst min slack at the fast corner -20.1
+   [INFO RSZ-0038] Inserted 48 buffers in 68 nets.
+   [INFO RSZ-0032] Inserted 255 hold buffers.
+   [INFO FLW-0992] Instances added, resized or moved: 6344; nets to route again: 9539
+
+The legalizer had moved thousands of unchanged cells around the new
+buffers, so 9,539 nets lost their wires. The incremental global route of
+those nets was still running, disabling clock-net rules to relieve
+congestion (GRT-0273), after 55 minutes, and the run was stopped. The
+script now locks every unchanged cell around the legalization, as its
+record of the first attempt says; it has not been run since.
+
+6. Open
 =======
 
 In order of weight: IR drop (7.8% and 11.9% against 2.5%), the tree's
 routed insertion and skew, setup at SS (-45.2 ps), data slew, the M7 width
 markers, hold (-11.6 ps), the port buffers of the scan ports and the
 Liberty views. The routed-database repair (make eco-from-route,
-flow/scripts/eco_hold.tcl) is written but has not been run.
+flow/scripts/eco_hold.tcl) has not completed a run (E1 above).

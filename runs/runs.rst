@@ -33,6 +33,7 @@ followed.
    G3     C2, repair hook                 global rt.   -11.0     -23.4      -9.9      0         n/a   54,228  16,170      route_final.rst
    R2     G3                              det. route   n/a       n/a        n/a       n/a       0     59,689  16,170      route_final.rst
    F1     R2, sign-off                    final        -45.2     -1,693     -11.6     n/a       98    59,689  16,170      route_final.rst
+   E1     F1, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         route_final.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

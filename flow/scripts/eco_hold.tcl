@@ -65,7 +65,23 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS)
+
+# Only new and resized cells may move: the first attempt (run E1) let the
+# legalizer move 6,344 instances, and the incremental global route of their
+# 9,539 nets had not ended after 55 minutes.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 utl::info FLW 991 "Placement violations after repair [check_placement -verbose]."
 
 # Nets of every instance that is new, resized or moved lose their wires

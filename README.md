@@ -47,7 +47,7 @@ changed since.
 | GDS, LEF, Liberty views, netlist, SPEF | Built by `make final views`; GDS passes LVS as sign-off reads it, 98 M7 width markers open |
 | Full sign-off run | Run F1: 23 checks pass; slack, electrical, clocks, IR, DRC and the IR goal open |
 | Project checks | Scan shift, scan timing, four-state, SLVT share and floorplan pass; clock tree and Liberty views fail |
-| Routed-database hold repair | Written (`make eco-from-route`), not run |
+| Routed-database repair | `make eco-from-route`; its first run (E1) was stopped in the incremental global route, see `runs/route_final.rst` |
 
 Open, in order of weight (details in `signoff/pending` and `runs/route_final.rst`):
 
@@ -101,7 +101,7 @@ checks for the rest.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts route final` | Clock tree, routing and the final database and GDS |
-| `make eco-from-route` | Hold and setup repair on the routed database (written, not yet run) |
+| `make eco-from-route` | Slew, setup and hold repair on the routed database (no completed run yet) |
 | `make views` | Hand-off views under `build/handoff` |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (its stages have been run one by one, as recorded in `runs/`, but not yet in one call from a clean checkout) |
 
