@@ -159,4 +159,7 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate.
+there as an estimate. On the first routed macro (run F1) the tree misses both
+targets of Section 4 (413.9 ps of insertion and 146.4 ps of skew at SS), and
+the Liberty views differ from the routed macro by up to 22.4 ps, so a top
+level must not yet be balanced to these views.
