@@ -106,8 +106,9 @@ checks for the rest.
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (its stages have been run one by one, as recorded in `runs/`, but not yet in one call from a clean checkout) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
-commit that froze the RTL (5 passed, 0 failed); it has not been run again on
-the later flow commits. From placement, run F1 took about 3 h 20 min:
+commit that froze the RTL (5 passed, 0 failed). It passed again on commit
+b5b64fb (5 passed, 0 failed) in 6 minutes, reusing the placed database that
+the earlier run left in `build/`, so that run did not repeat the flow. From placement, run F1 took about 3 h 20 min:
 clock tree 8 min, global route 66 min (most of it in hold repair), detailed
 route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
 run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
