@@ -148,6 +148,13 @@ export HOLD_PATCH_SETUP_ROOM  = 50
 export HOLD_PATCH_PASSES      = 6
 export HOLD_PATCH_BUFFER      = BUFx2_ASAP7_75t_R
 
+# Slew and capacitance are repaired with a margin of 20% at every stage. On
+# run F2, 115 data pins read over the 0.32 ns slew limit at SS once routed
+# (worst g_bank[4].u_bank/_188_/A at 0.51 ns), on nets that the repair at
+# global route had left within the limit on its own estimate.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
