@@ -159,7 +159,21 @@ def main():
     joint, rules = markers(runs["joint"][2], dbu)
     line_low = round((outline.top - arguments.joint_um) / dbu)
     line_high = round((pitch + arguments.joint_um) / dbu)
-    new = [(rule, box) for rule, box in joint if (rule, box) not in single
+    # A marker of a rule that reports whole polygons (M9.S.8 on the full-height
+    # M9 straps, run F3) spans both copies once they are joined. It is not new
+    # where the single copies' markers of the same rule cover it; a new fault
+    # between the copies still shows, unless both its shapes were already
+    # markers of that rule on their own.
+    covers = {}
+    for rule, box in single:
+        covers.setdefault(rule, db.Region()).insert(db.Box(*box))
+    def explained(rule, box):
+        if (rule, box) in single:
+            return True
+        if rule not in covers:
+            return False
+        return (db.Region(db.Box(*box)) - covers[rule]).is_empty()
+    new = [(rule, box) for rule, box in joint if not explained(rule, box)
            and box[3] >= line_low and box[1] <= line_high]
     print(f"deck {source}: {len(joint)} markers on the column window, {len(single)} on the single copies, "
           f"{len(new)} new at the joint")
