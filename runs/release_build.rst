@@ -133,3 +133,70 @@ change that commit d1f31f9 makes at the clock tree), and at most 20 passes.
 R4's first passes went from 16,069 violations to 2,582 (R3: 16,584 and
 3,149). Its later passes, the final database and a sign-off run on it are
 recorded below when they end.
+
+5. Run F3: ``make signoff`` in one call
+========================================
+
+The third build was one ``make signoff`` in a clean clone of commit 0b4e943
+(the flow of section 4 with the trunk rule at default width, commit d1f31f9,
+and slew and capacitance repaired with a 20% margin), with an empty
+``build/``, stages at 8 threads, detailed routing and the routed-database
+repair at 14, and ``signoff run`` at 8 jobs. Nothing was changed in the
+checkout while it ran. It started at 11:50 and ended at 15:39.
+
+.. table:: Stages of F3
+
+   =====================  =========  ===========================================
+   Stage                  Ended      Figures (the flow's own, then sign-off's)
+   =====================  =========  ===========================================
+   Synthesis, floorplan   12:15      42,366 cells, 7,127 flip-flops
+   Placement (P5)         12:26      54 bank registers moved, 32 port buffers
+   Clock tree (C4)        12:34      25 gate copies, 415 delay buffers in 3
+                                     rounds; 358.1 ps / 60.4 ps at SS on
+                                     placement estimates; setup +14.1 ps SS,
+                                     hold +12.6 ps FF
+   Global route (G5)      12:56      no overflow; 1,001 hold buffers in 478 s
+                                     and 19 by hold_patch.tcl; setup +5.4 ps
+                                     SS, hold +10.2 ps FF; 15,502 um2
+   Detailed route (R5)    14:21      15,982 violations after pass 0,
+                                     2,472, 1,726, 95, 14, 13, 13, ... 0
+   Repair (E4)            15:07      stopped, see below; routed database kept
+   Final, views, checks   15:39      sign-off ``SIGNOFF FAIL``
+   =====================  =========  ===========================================
+
+E4 read the routed database at setup +0.8 ps and hold -4.6 ps at SS and
+-6.9 ps at FF on its own extraction, inserted 158 hold buffers, resized or
+moved 216 instances in all and rerouted 415 nets. Its detailed route stopped
+in the third pass (804 violations left) with::
+
+   [ERROR DRT-1231] Pin u_read_port_0/rsp_data\[26\]$_DFFE_PP_/D does not have access point
+
+so the stage kept the routed database, as written, after 45 minutes.
+
+Sign-off on F3: 25 checks passed; failed: slack (2 scan-input hold
+endpoints, -6.7 ps SS, -6.2 ps TT, -9.9 ps FF), clocks (clock slew 83.65 ps
+at TT on 20 pins of bank 4's read-data leaves, and a pending row for port
+skew that F3 no longer needs: port skew read 29.7 ps), record (the recorded
+figures were F2's); open: electrical (6 data pins, worst 0.3397 ns against
+0.32). Setup +7.3 ps at SS in ``func``, static IR drop 0.64%, 0 router
+violations, 0 judged DRC markers. The project checks passed but for the
+column DRC, whose 17 "new" markers were the M9.S.8 markers of the single
+copies joined across the abutment (section 6).
+
+6. After F3
+===========
+
+- Column DRC: a joint marker is new only where the single copies' markers of
+  its rule do not cover it. Re-read on F3's two reports this gives 0 new
+  markers of 477. The full check and its copy moved by 20 nm were started
+  on F3's GDS after the change; their result is not recorded here.
+- G6: the tree built again from F3's placement with
+  ``-sink_clustering_max_diameter 20`` and routed globally. Bank 4's
+  read-data leaves came out the same (7 and 9 registers, boxes of about
+  54 x 32 um) and read 127.0 ps of clock slew at TT on global-route
+  parasitics, with 23 pins over 60 ps (G5: 103.6 ps, 18 pins), so the
+  change was not kept (``scripts/clock_slew_report.tcl``).
+- E5: the repair of E4 again on F3's routed database, with the nets of every
+  cell within 1 um of a changed one rerouted too. That added 4,904 nets
+  (5,319 in all), and its first routing pass read 14,234 violations after
+  34 minutes, so the change was not kept either.

@@ -41,6 +41,11 @@ followed.
    P4     RTL e1b5feb, clean checkout     placement    +65.8     0          -15.0     n/a       n/a   42,376  14,776      release_build.rst
    C3     P4                              clock tree   +7.3      0          +13.5     n/a       n/a   n/a     15,312      release_build.rst
    G4     C3                              global rt.   +16.6     0          +5.8      0         n/a   51,294  15,691      release_build.rst
+   G5     commit 0b4e943, clean checkout  global rt.   +5.4      0          +10.2     0         n/a   n/a     15,502      release_build.rst
+   R5     G5                              det. route   n/a       n/a        n/a       n/a       0     n/a     n/a         release_build.rst
+   E4     R5, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   F3     R5, sign-off                    final        +7.3      0          -9.9      n/a       0     48,764  6,937       release_build.rst
+   G6     F3's placement, cluster 20 um   global rt.   +2.9      0          +14.2     0         n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
