@@ -213,7 +213,13 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate. On the first routed macro (run F1) the tree misses both
-targets of Section 4 (413.9 ps of insertion and 146.4 ps of skew at SS), and
-the Liberty views differ from the routed macro by up to 22.4 ps, so a top
-level must not yet be balanced to these views.
+there as an estimate. On run F3 (commit 0b4e943, the first ``make signoff``
+from a clean checkout) the tree meets both targets of Section 4 (349.5 ps of
+insertion and 61.7 ps of skew at SS, over all 7,133 register and SRAM clock
+pins, scripts/clock_tree_report.tcl on extracted parasitics). The sign-off
+command reads the mean clock arrival at the registers as 316.0 ps at SS,
+253.4 ps at TT and 220.2 ps at FF; these are the latencies that a top level
+balances its neighbours to. The Liberty views of F3 match the routed macro
+within 0.3 ps at all three corners. F3 is not signed off (two scan-input hold
+endpoints, clock slew on 20 pins and data slew on 6 pins, see the README), so
+these figures may still move by a few picoseconds before release.

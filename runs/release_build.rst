@@ -198,5 +198,5 @@ copies joined across the abutment (section 6).
   change was not kept (``scripts/clock_slew_report.tcl``).
 - E5: the repair of E4 again on F3's routed database, with the nets of every
   cell within 1 um of a changed one rerouted too. That added 4,904 nets
-  (5,319 in all), and its first routing pass read 14,234 violations after
-  34 minutes, so the change was not kept either.
+  (5,319 in all), and its first routing pass still had 14,234 violations at 90% after
+  34 minutes; it was stopped, so the change was not kept either.
