@@ -183,6 +183,15 @@ violations, 0 judged DRC markers. The project checks passed but for the
 column DRC, whose 17 "new" markers were the M9.S.8 markers of the single
 copies joined across the abutment (section 6).
 
+The worst hold path of F3 (sign-off's ``timing/func/FF/hold.rpt``) runs from
+``scan_in[15]``, whose input delay counts from the mean register clock
+arrival (205.4 ps at FF), through one buffer that the slew repair put in
+(``wire6715``, BUFx16f) to the SI pin of ``u_read_port_2/direct_e4[3]``, the
+chain's first flop, clocked at 254.3 ps: 254.8 ps of arrival against 264.7
+ps required, -9.9 ps. The flow's own view at global route read hold
++10.2 ps at FF on its estimate, and E4's repair, which would have padded it,
+did not complete.
+
 6. After F3
 ===========
 
