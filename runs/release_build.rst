@@ -197,8 +197,10 @@ did not complete.
 
 - Column DRC: a joint marker is new only where the single copies' markers of
   its rule do not cover it. Re-read on F3's two reports this gives 0 new
-  markers of 477. The full check and its copy moved by 20 nm were started
-  on F3's GDS after the change; their result is not recorded here.
+  markers of 477. Run in full on F3's GDS after the change: 0 new markers
+  at the pitch (477 on the column window, 494 on the single copies), and 197
+  new with the second copy 20 nm up (112 M5.S.2, 68 M9.S.1, 17 M9.S.8), so
+  the moved copy is still caught.
 - G6: the tree built again from F3's placement with
   ``-sink_clustering_max_diameter 20`` and routed globally. Bank 4's
   read-data leaves came out the same (7 and 9 registers, boxes of about

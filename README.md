@@ -64,8 +64,10 @@ DRC failed on F3: the 17 M9 straps of two abutted copies join across the
 joint, and the deck's M9.S.8 reports each joined strap as one marker that
 matched no single copy's marker by its box. The check now counts a joint
 marker as new only where the single copies' markers of its rule do not cover
-it (commit d40b17c); re-read on F3's reports it finds 0 new markers. It has
-not yet been rerun in full, nor on the copy moved off its pitch.
+it (commit d40b17c). Run in full on F3's GDS after the change
+(`scripts/column_drc.py`, outside `make signoff`), it finds 0 new markers at
+the pitch, and 197 new markers (112 M5.S.2, 68 M9.S.1, 17 M9.S.8) with the
+second copy moved 20 nm up, so it still fails on a copy off its pitch.
 
 The remaining items, in order: make the routed-database repair survive
 DRT-1231 (destroy the wires of the pin's net and route again, as a scripted
