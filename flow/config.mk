@@ -125,6 +125,10 @@ export CLOCK_GATE_TREE_CELL   = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 # for every 130 registers (about two levels each)
 export CLOCK_GATE_MAX_SINKS   = 130
 
+# Leaf buffers more than 10 um from their registers' centre are moved there
+# (flow/scripts/leaf_move.tcl, from cts_repair.tcl).
+export LEAF_MOVE_UM           = 10
+
 # Branches below the taps are balanced on global-route parasitics with
 # chains of delay buffers (flow/scripts/clock_tune.tcl, from cts_repair.tcl).
 export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_SL

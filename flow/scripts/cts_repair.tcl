@@ -23,6 +23,10 @@ estimate_parasitics -placement
 # placement estimate (clock_tune.tcl). Derates are left out while balancing.
 # The routes serve only the estimate, and global routing runs again in its
 # own stage.
+source [file join [file dirname [info script]] leaf_move.tcl]
+if { [leaf_move::run $::env(LEAF_MOVE_UM)] > 0 } {
+  detailed_placement
+}
 source [file join [file dirname [info script]] clock_tune.tcl]
 unset_timing_derate
 global_route -allow_congestion
