@@ -211,3 +211,13 @@ did not complete.
   cell within 1 um of a changed one rerouted too. That added 4,904 nets
   (5,319 in all), and its first routing pass still had 14,234 violations at 90% after
   34 minutes; it was stopped, so the change was not kept either.
+- C5: the tree built again from F3's placement with the leaf buffers moved
+  to their registers' centre (``flow/scripts/leaf_move.tcl``, commit
+  7e25089). The F3 tree's leaf buffers of bank 4's read-data gate stood up
+  to 82 um from their registers, beside the tree builder's dummy loads
+  (``clkload111``), which is why their leaf nets were slow once routed. C5
+  moved 57 leaf buffers and balanced with 393 delay buffers (F3: 415). On
+  placement estimates at TT, the worst clock-pin slew fell from 72.4 ps to
+  40.5 ps and the pins over 60 ps from 14 to 0
+  (``scripts/clock_slew_report.tcl``); skew rose from 60.4 to 75.3 ps and
+  insertion fell from 358.1 to 352.7 ps at SS (``clock_tree_report.tcl``).

@@ -38,11 +38,16 @@ slack, clocks, record; open: electrical. The misses, each with its cause:
    `u_read_port_0/rsp_data[26]` D) in its third pass, so the stage kept the
    routed database unchanged, as it is written to.
 2. Clock slew: 83.65 ps at TT against 60 ps on 20 of 7,127 clock pins, all
-   on leaves of bank 4's read-data clock gate (7 to 9 registers over about
-   54 x 32 um). A leaf cluster diameter of 20 um, tried from F3's placement
-   (run G6), left these leaves unchanged (127.0 ps at TT on global-route
-   parasitics), so the change was not kept; the cause lies in how the gate's
-   registers are spread, not yet fixed.
+   on leaves of bank 4's read-data clock gate. The cause: the tree builder
+   left those leaf buffers at their H-tree points, up to 82 um from the 6 to
+   9 registers that each drives (`clkbuf_4_2__f_g_bank[4].u_bank/_143_` at
+   109.3, 87.5 um for registers at 56, 56 um). A smaller sink cluster
+   diameter (run G6) did not change them and was not kept. Commit 7e25089
+   moves every leaf buffer more than 10 um from its registers' centre there
+   before the branches are balanced (57 buffers on F3's placement). Judged at
+   the clock tree on F3's placement (run C5, placement estimates): worst clock
+   slew at TT 72.4 to 40.5 ps, pins over 60 ps 14 to 0; skew 60.4 to 75.3 ps
+   and insertion 358.1 to 352.7 ps. It has not been routed or signed off.
 3. Data slew (open): 6 pins at SS, worst `g_bank[0].u_bank/addr[4]` D at
    0.3397 ns against 0.32 ns (F2: 115 pins, F1: 233); the 20% repair margin
    of commit 0b4e943 took most of them. The routed-database repair, which
