@@ -221,3 +221,13 @@ did not complete.
   40.5 ps and the pins over 60 ps from 14 to 0
   (``scripts/clock_slew_report.tcl``); skew rose from 60.4 to 75.3 ps and
   insertion fell from 358.1 to 352.7 ps at SS (``clock_tree_report.tcl``).
+- E6: the repair of E4 again on F3's routed database (12 threads), with
+  the nets of ``u_read_port_0/rsp_data[26]``, the instance that E4's
+  DRT-1231 named, routed again too (420 nets). Detailed routing went
+  2,664 and 813 violations in its first two passes and stopped again in the
+  third with DRT-1231, now on another untouched register
+  (``u_write_port_0/entry_data[0][410]`` SI). Rerouting the named pin's
+  nets and starting again therefore moves the failure rather than ending
+  it, and the change was not kept. The flow's own detailed route runs with
+  the same arguments; why the third pass of an incremental route loses pin
+  access on cells that it did not touch is not yet known.

@@ -74,11 +74,13 @@ it (commit d40b17c). Run in full on F3's GDS after the change
 the pitch, and 197 new markers (112 M5.S.2, 68 M9.S.1, 17 M9.S.8) with the
 second copy moved 20 nm up, so it still fails on a copy off its pitch.
 
-The remaining items, in order: make the routed-database repair survive
-DRT-1231 (destroy the wires of the pin's net and route again, as a scripted
-step), fix the clock leaves of bank 4's read data at the tree, then one more
-`make signoff` from a clean checkout and, on a pass, `signoff run
-signoff/lhotse_sbuf.toml --release`.
+The remaining items, in order: find why the routed-database repair's
+incremental detailed route loses pin access on untouched cells in its third
+pass (run E6: rerouting the named register's nets only moved the DRT-1231 to
+another register), or close the two scan-input hold endpoints before
+detailed routing; route and sign off the moved leaf buffers of commit
+7e25089; then one more `make signoff` from a clean checkout and, on a pass,
+`signoff run signoff/lhotse_sbuf.toml --release`.
 
 ## Release 1.0
 
