@@ -231,3 +231,10 @@ did not complete.
   it, and the change was not kept. The flow's own detailed route runs with
   the same arguments; why the third pass of an incremental route loses pin
   access on cells that it did not touch is not yet known.
+- G7: C5 routed globally (2 threads, stopped before detailed routing). No
+  overflow; the repair added 652 hold buffers (G5: 1,001) and ended at setup
+  0.0 ps at SS and hold +10.5 ps at FF. On global-route parasitics at TT,
+  4 clock pins read over 60 ps, worst 71.7 ps on a leaf of write port 0's
+  ``word1`` gate (``clknet_4_1_0_u_write_port_0/_4617_``), against 18 pins
+  and 103.6 ps on G5. The leaf move takes most of the clock slew misses but
+  not all; the remaining leaf is not one that the move reaches.

@@ -46,6 +46,9 @@ followed.
    E4     R5, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    F3     R5, sign-off                    final        +7.3      0          -9.9      n/a       0     48,764  6,937       release_build.rst
    G6     F3's placement, cluster 20 um   global rt.   +2.9      0          +14.2     0         n/a   n/a     n/a         release_build.rst
+   E6     F3, DRT-1231 nets rerouted      ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   C5     F3's placement, leaves moved    clock tree   +14.1     0          +12.6     n/a       n/a   n/a     n/a         release_build.rst
+   G7     C5                              global rt.   0.0       0          +10.5     0         n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

@@ -47,7 +47,10 @@ slack, clocks, record; open: electrical. The misses, each with its cause:
    before the branches are balanced (57 buffers on F3's placement). Judged at
    the clock tree on F3's placement (run C5, placement estimates): worst clock
    slew at TT 72.4 to 40.5 ps, pins over 60 ps 14 to 0; skew 60.4 to 75.3 ps
-   and insertion 358.1 to 352.7 ps. It has not been routed or signed off.
+   and insertion 358.1 to 352.7 ps. Routed globally (run G7), 4 pins still
+   read over 60 ps at TT (worst 71.7 ps, a leaf of write port 0's `word1`
+   gate), against 18 pins and 103.6 ps on F3's tree at the same stage. It has
+   not been routed in detail or signed off.
 3. Data slew (open): 6 pins at SS, worst `g_bank[0].u_bank/addr[4]` D at
    0.3397 ns against 0.32 ns (F2: 115 pins, F1: 233); the 20% repair margin
    of commit 0b4e943 took most of them. The routed-database repair, which
