@@ -152,11 +152,20 @@ export HOLD_PATCH_SETUP_ROOM  = 50
 export HOLD_PATCH_PASSES      = 6
 export HOLD_PATCH_BUFFER      = BUFx2_ASAP7_75t_R
 
-# Slew and capacitance are repaired with a margin of 20% at every stage. On
-# run F2, 115 data pins read over the 0.32 ns slew limit at SS once routed
-# (worst g_bank[4].u_bank/_188_/A at 0.51 ns), on nets that the repair at
-# global route had left within the limit on its own estimate.
-export SLEW_MARGIN            = 20
+# On run F3 two paths from scan_in ports to the first register of their chain
+# read +10.2 ps of hold at FF after the repair at global route and -9.9 ps in
+# sign-off (scan_in[15] to u_read_port_2/direct_e4[3] SI, through a BUFx16f on
+# the long wire from the pin). The paths from the 16 scan inputs are therefore
+# mended to a margin of 40 ps at the clock tree and at global route.
+export SCAN_IN_HOLD_MARGIN    = 40
+
+# Slew and capacitance are repaired with a margin at every stage. On run F2,
+# with no margin, 115 data pins read over the 0.32 ns slew limit at SS once
+# routed (worst g_bank[4].u_bank/_188_/A at 0.51 ns), on nets that the repair
+# at global route had left within the limit on its own estimate. With 20% (run
+# F3), 6 pins read up to 0.3397 ns (g_bank[0].u_bank/addr[4] D), 33% over the
+# 0.256 ns that the repair aims at, so the slew margin is 30%.
+export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 
 # -----------------------------------------------------------------------------
@@ -173,6 +182,14 @@ export GRT_HOLD_MAX_ITERATIONS  = 500
 # added, resized or moved, since a change of that size belongs before
 # detailed routing.
 export ECO_HOLD_MAX_ITERATIONS = 500
+
+# Threshold swaps come first (flow/scripts/eco_vt.tcl): hold is mended to
+# ECO_HOLD_TARGET where the setup slack through the swapped cell stays at or
+# above ECO_SETUP_TARGET (ps). The buffer repair that follows, if anything is
+# left, has ECO_SLEW_MARGIN (%) on slew and capacitance.
+export ECO_HOLD_TARGET         = 3
+export ECO_SETUP_TARGET        = 5
+export ECO_SLEW_MARGIN         = 5
 export ECO_MAX_BUFFER_PERCENT  = 1
 export ECO_MAX_CHANGES         = 1500
 
@@ -182,6 +199,11 @@ export ECO_MAX_CHANGES         = 1500
 # M1 is used inside the cells only. M8 and M9 carry the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock nets on M4 to M7, where the tree's wire estimate puts them
+# (flow/scripts/clock_layers.tcl)
+export CLOCK_MIN_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/clock_layers.tcl
 
 # -----------------------------------------------------------------------------
 # Layout

@@ -94,17 +94,19 @@ eco: route
 	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-from-route
 
 # The stage has ECO_TIMEOUT minutes. If it fails or runs out of time, the
-# routed database is restored as detailed routing left it, the failure is
-# logged, and the misses go to sign-off.
+# routed database is restored with the threshold swaps of the stage's first
+# step (5_route_swapped.odb), or as detailed routing left it if the stage
+# ended before them; the failure is logged, and the misses go to sign-off.
 ECO_TIMEOUT ?= 60
 
 eco-from-route:
 	timeout $(ECO_TIMEOUT)m $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc \
-	|| { echo "ECO stage failed or timed out after $(ECO_TIMEOUT) min: routed database kept" \
+	|| { if [ -e $(FLOW_RESULTS)/5_route_swapped.odb ]; then kept=swapped; else kept=pre_eco; fi; \
+	     echo "ECO stage failed or timed out after $(ECO_TIMEOUT) min: routed database kept (5_route_$$kept)" \
 	       | tee $(FLOW_REPORTS)/eco_failed.txt; \
-	     cp $(FLOW_RESULTS)/5_route_pre_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	     cp $(FLOW_RESULTS)/5_route_pre_eco.sdc $(FLOW_RESULTS)/5_route.sdc; }
+	     cp $(FLOW_RESULTS)/5_route_$$kept.odb $(FLOW_RESULTS)/5_route.odb; \
+	     cp $(FLOW_RESULTS)/5_route_$$kept.sdc $(FLOW_RESULTS)/5_route.sdc; }
 	test -e $(FLOW_RESULTS)/5_route.odb
 	-$(MAKE) -f $(FLOW_DIR)/flow.mk hold-report
 

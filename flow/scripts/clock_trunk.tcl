@@ -2,6 +2,7 @@
 # clock_trunk.tcl : fixed clock trunk from clk to the taps
 # =============================================================================
 
+source [file join [file dirname [info script]] clock_layers.tcl]
 source [file join [file dirname [info script]] sram_clock_disconnect.tcl]
 
 set block [ord::get_db_block]

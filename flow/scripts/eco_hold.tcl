@@ -1,9 +1,12 @@
 # =============================================================================
 # eco_hold.tcl : hold repair on the routed database, as a scripted stage
 # =============================================================================
-# Reads 5_route.odb of the variant, extracts it, repairs slew and capacitance
-# and what is left of setup and hold at both corners with the extracted
-# parasitics, legalizes the new buffers, clears the wires of every net whose
+# Reads 5_route.odb of the variant and extracts it. Hold, slew and
+# capacitance misses are first mended by threshold swaps, which change no
+# wire (eco_vt.tcl); if nothing is left, the database is written without any
+# new routing. Otherwise it repairs slew and capacitance and what is left of
+# setup and hold at both corners with the extracted parasitics, legalizes
+# the new buffers, clears the wires of every net whose
 # pins were added, removed or moved, routes those nets again (incremental
 # global and detailed route) and writes 5_route.odb back. The database as
 # routed is kept as 5_route_pre_eco.odb, and the stage always starts from that
@@ -17,6 +20,7 @@ if { ![file exists $pre] } {
   file copy $::env(RESULTS_DIR)/5_route.odb $pre
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
 }
+file delete -force $::env(RESULTS_DIR)/5_route_swapped.odb $::env(RESULTS_DIR)/5_route_swapped.sdc
 file copy -force $pre $::env(RESULTS_DIR)/5_eco_input.odb
 file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_eco_input.sdc
 load_design 5_eco_input.odb 5_eco_input.sdc
@@ -69,6 +73,50 @@ proc eco_report { label } {
 }
 eco_report "Routed"
 eco_step "extraction"
+
+# Endpoints below 0 ps of setup or hold at either corner, and pins over a
+# slew or capacitance limit
+proc eco_misses { } {
+  set setup [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set hold [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  utl::info FLW 989 "Misses: setup $setup, hold $hold, slew $slew, capacitance $cap endpoints or pins"
+  return [expr { $setup + $hold + $slew + $cap }]
+}
+
+proc eco_write { } {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file delete $::env(RESULTS_DIR)/5_eco_input.odb $::env(RESULTS_DIR)/5_eco_input.sdc
+}
+
+# -----------------------------------------------------------------------------
+# Threshold swaps, which change no wire (flow/scripts/eco_vt.tcl)
+# -----------------------------------------------------------------------------
+eco_misses
+source [file join [file dirname [info script]] eco_vt.tcl]
+eco_vt::run $::env(ECO_HOLD_TARGET) $::env(ECO_SETUP_TARGET) 2
+eco_step "threshold swaps"
+eco_report "After threshold swaps"
+if { [eco_misses] == 0 } {
+  utl::info FLW 988 "Nothing is left for buffers: the routed database is written with its threshold swaps, and no net is routed again"
+  eco_write
+  eco_step "write"
+  exit 0
+}
+
+# The database with its swaps is kept, so that a buffer repair that fails or
+# grows too large falls back to it (flow.mk: eco-from-route).
+orfs_write_db $::env(RESULTS_DIR)/5_route_swapped.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route_swapped.sdc
+
+# What is left is repaired with buffers and resizing against the routed
+# parasitics, with small margins of its own: the flow's margins (30% of slew,
+# 15 ps of hold) would add buffers on hundreds of nets that meet their limits.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_TARGET)
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -168,10 +216,18 @@ utl::info FLW 992 "Instances added, resized or moved: $changed, removed: $remove
 # A larger change belongs before detailed routing, so the routed database is
 # then kept as it was and the misses go to sign-off.
 if { $changed > $::env(ECO_MAX_CHANGES) } {
-  utl::warn FLW 994 "The ECO changed $changed instances, over $::env(ECO_MAX_CHANGES); the routed database is kept unchanged"
-  file copy -force $pre $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+  utl::warn FLW 994 "The ECO changed $changed instances, over $::env(ECO_MAX_CHANGES); the routed database is kept with its threshold swaps only"
+  file copy -force $::env(RESULTS_DIR)/5_route_swapped.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc
   file delete $::env(RESULTS_DIR)/5_eco_input.odb $::env(RESULTS_DIR)/5_eco_input.sdc
+  exit 0
+}
+if { $changed == 0 && [dict size $touched] == 0 } {
+  utl::info FLW 987 "The buffer repair changed nothing: the routed database is written with its threshold swaps"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  eco_write
   exit 0
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

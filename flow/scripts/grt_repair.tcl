@@ -30,6 +30,11 @@ repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_MAX_ITERATIONS) -max_
 source [file join [file dirname [info script]] hold_patch.tcl]
 hold_patch::run $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(HOLD_PATCH_PASSES) \
   $::env(HOLD_PATCH_BUFFER)
+# Scan inputs run from the pins to the first register of each chain, on
+# long wires whose delay the estimates read short (run F3), so they get a
+# margin of their own.
+hold_patch::run $::env(SCAN_IN_HOLD_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(HOLD_PATCH_PASSES) \
+  $::env(HOLD_PATCH_BUFFER) [get_ports scan_in*]
 grt_repair_route congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing

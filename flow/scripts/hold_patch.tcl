@@ -10,7 +10,10 @@
 # pin, and the pass repeats on the new slacks. A buffer goes in only where
 # the endpoint's setup slack stays positive with room to spare.
 #
-# hold_patch::run margin_ps setup_room_ps passes buffer
+# hold_patch::run margin_ps setup_room_ps passes buffer ?from?
+#
+# With from (a list of ports), only paths that start at those ports are
+# mended, so that they can be given a margin of their own.
 
 namespace eval hold_patch {
   variable count 0
@@ -24,11 +27,15 @@ proc hold_patch::endpoint_setup_slack { pin } {
   return [get_property $path slack]
 }
 
-proc hold_patch::run { margin_ps setup_room_ps passes buffer } {
+proc hold_patch::run { margin_ps setup_room_ps passes buffer { from {} } } {
   variable count
   set inserted 0
+  set start {}
+  if { [llength $from] > 0 } {
+    set start [list -from $from]
+  }
   for { set pass 1 } { $pass <= $passes } { incr pass } {
-    set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+    set paths [find_timing_paths {*}$start -path_delay min -sort_by_slack -group_path_count 100000 \
                  -endpoint_path_count 1 -slack_max $margin_ps]
     # Path objects do not survive a change of the netlist, so the endpoints
     # are taken by name first.
