@@ -129,6 +129,11 @@ export CLOCK_GATE_MAX_SINKS   = 130
 # (flow/scripts/leaf_move.tcl, from cts_repair.tcl).
 export LEAF_MOVE_UM           = 10
 
+# Before that, registers more than LEAF_OUTLIER_UM from their leaf's median
+# centre move to the nearest leaf of the same clock within that distance
+# (leaf_move.tcl: reassign).
+export LEAF_OUTLIER_UM        = 20
+
 # Branches below the taps are balanced on global-route parasitics with
 # chains of delay buffers (flow/scripts/clock_tune.tcl, from cts_repair.tcl).
 export CLOCK_PAD_BUFFER       = BUFx4_ASAP7_75t_SL

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 # The routes serve only the estimate, and global routing runs again in its
 # own stage.
 source [file join [file dirname [info script]] leaf_move.tcl]
+leaf_move::reassign $::env(LEAF_OUTLIER_UM)
 if { [leaf_move::run $::env(LEAF_MOVE_UM)] > 0 } {
   detailed_placement
 }

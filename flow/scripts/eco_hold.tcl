@@ -81,7 +81,7 @@ proc eco_misses { } {
   set hold [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  utl::info FLW 989 "Misses: setup $setup, hold $hold, slew $slew, capacitance $cap endpoints or pins"
+  utl::info FLW 814 "Misses: setup $setup, hold $hold, slew $slew, capacitance $cap endpoints or pins"
   return [expr { $setup + $hold + $slew + $cap }]
 }
 
@@ -100,7 +100,7 @@ eco_vt::run $::env(ECO_HOLD_TARGET) $::env(ECO_SETUP_TARGET) 2
 eco_step "threshold swaps"
 eco_report "After threshold swaps"
 if { [eco_misses] == 0 } {
-  utl::info FLW 988 "Nothing is left for buffers: the routed database is written with its threshold swaps, and no net is routed again"
+  utl::info FLW 813 "Nothing is left for buffers: the routed database is written with its threshold swaps, and no net is routed again"
   eco_write
   eco_step "write"
   exit 0
@@ -223,7 +223,7 @@ if { $changed > $::env(ECO_MAX_CHANGES) } {
   exit 0
 }
 if { $changed == 0 && [dict size $touched] == 0 } {
-  utl::info FLW 987 "The buffer repair changed nothing: the routed database is written with its threshold swaps"
+  utl::info FLW 812 "The buffer repair changed nothing: the routed database is written with its threshold swaps"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect

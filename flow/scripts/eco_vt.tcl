@@ -105,15 +105,15 @@ proc eco_vt::slew_violators { } {
       continue
     }
     if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
-      utl::error FLW 974 "Unparsed slew check line: $line"
+      utl::error FLW 806 "Unparsed slew check line: $line"
     }
     if { [llength [get_pins -quiet $name]] == 0 && [llength [get_ports -quiet $name]] == 0 } {
-      utl::error FLW 973 "Slew check names an unknown pin: $name"
+      utl::error FLW 805 "Slew check names an unknown pin: $name"
     }
     lappend pins $name
   }
   if { [llength $pins] != [sta::max_slew_violation_count] } {
-    utl::warn FLW 972 "[llength $pins] pins read from the slew report, [sta::max_slew_violation_count] counted"
+    utl::warn FLW 804 "[llength $pins] pins read from the slew report, [sta::max_slew_violation_count] counted"
   }
   return $pins
 }
@@ -204,9 +204,9 @@ proc eco_vt::setup_pass { hold_target setup_target } {
       lappend left [format "%s %.1f" $name $slack]
     }
   }
-  utl::info FLW 968 "Threshold swaps for setup: [llength $ends] endpoints below 0 ps, $mended mended, [llength $left] left"
+  utl::info FLW 802 "Threshold swaps for setup: [llength $ends] endpoints below 0 ps, $mended mended, [llength $left] left"
   foreach line [lrange $left 0 19] {
-    utl::info FLW 967 "  left below 0 ps of setup: $line"
+    utl::info FLW 801 "  left below 0 ps of setup: $line"
   }
   return [llength $left]
 }
@@ -256,9 +256,9 @@ proc eco_vt::hold_pass { hold_target setup_target } {
       lappend left [format "%s %.1f" $name $slack]
     }
   }
-  utl::info FLW 975 "Threshold swaps for hold: [llength $ends] endpoints below $hold_target ps, $mended mended, [llength $left] left"
+  utl::info FLW 807 "Threshold swaps for hold: [llength $ends] endpoints below $hold_target ps, $mended mended, [llength $left] left"
   foreach line [lrange $left 0 19] {
-    utl::info FLW 976 "  left below the hold target: $line"
+    utl::info FLW 808 "  left below the hold target: $line"
   }
   return [llength $left]
 }
@@ -277,7 +277,7 @@ proc eco_vt::slew_pass { hold_target } {
       set term [$block findBTerm $name]
     }
     if { $term eq "NULL" || [$term getNet] eq "NULL" } {
-      utl::error FLW 971 "Slew check names a pin without a net: $name"
+      utl::error FLW 803 "Slew check names a pin without a net: $name"
     }
     foreach iterm [[$term getNet] getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -315,9 +315,9 @@ proc eco_vt::slew_pass { hold_target } {
       lappend left $name
     }
   }
-  utl::info FLW 977 "Threshold swaps for slew: [dict size $drivers] drivers, $mended swapped, [llength $left] left; slew and capacitance misses now [limit_misses]"
+  utl::info FLW 809 "Threshold swaps for slew: [dict size $drivers] drivers, $mended swapped, [llength $left] left; slew and capacitance misses now [limit_misses]"
   foreach line [lrange $left 0 19] {
-    utl::info FLW 978 "  driver left: $line"
+    utl::info FLW 810 "  driver left: $line"
   }
   return [llength $left]
 }
@@ -334,6 +334,6 @@ proc eco_vt::run { hold_target setup_target passes } {
       break
     }
   }
-  utl::info FLW 979 "Threshold swaps kept: [llength $swaps]"
+  utl::info FLW 811 "Threshold swaps kept: [llength $swaps]"
   return [llength $swaps]
 }
