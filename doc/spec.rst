@@ -460,10 +460,16 @@ route to the routed wires. The leaf nets are kept to about 12 registers, which
 a BUFx12 SLVT drives with under 60 ps of slew at TT only while its wire stays
 short. The global router keeps its clock layer range (M4 to M7) for nets
 without registers, and routes leaf nets on any layer, so a leaf wire that runs
-on M2 and M3 in a crowded channel takes 40 ps and more (run G4).
+on M2 and M3 in a crowded channel takes 40 ps and more (run G4). A leaf
+wire also grows long where the tree builder puts a register far from the
+rest of its leaf: on run G8's global route, two registers 38 um from the
+nine others of their leaf were routed round an SRAM and read 82 ps at TT.
+Such registers are therefore moved to a nearer leaf of the same clock, or
+given a leaf buffer of their own (step 3 below).
 
-The tree is built in five steps, all scripted in the flow's clock-tree stage
-(flow/scripts/clock_trunk.tcl, clock_tune.tcl and cts_repair.tcl):
+The tree is built in six steps, all scripted in the flow's clock-tree stage
+(flow/scripts/clock_trunk.tcl, leaf_move.tcl, clock_tune.tcl and
+cts_repair.tcl):
 
 1. The SRAM clock pins are taken off the clock net and the trunk is placed.
    The clock gates are sized to ICGx4, the large ones are copied, and each
@@ -473,11 +479,15 @@ The tree is built in five steps, all scripted in the flow's clock-tree stage
    50 um.
 3. Each SRAM clock pin is joined to the first net of the nearest register tree
    through a buffer of its own.
-4. The design is routed globally. Each branch whose middle arrival is more
+4. Each register more than 20 um from its leaf's median centre moves to the
+   nearest leaf of the same clock within 20 um, or else to a copy of its
+   leaf buffer placed among the registers so left; then each leaf buffer
+   more than 10 um from its registers' centre is moved there.
+5. The design is routed globally. Each branch whose middle arrival is more
    than 12 ps earlier than the latest branch's gets a chain of BUFx4 SLVT delay
    buffers. Up to three rounds, with incremental global routing between them,
    add what the first estimate missed.
-5. The scan chains are restitched in the order of the tree, the SDC is read
+6. The scan chains are restitched in the order of the tree, the SDC is read
    again, so that the port budgets count from the tuned tree's mean arrival,
    and setup and hold are repaired at SS and FF.
 

@@ -238,3 +238,65 @@ did not complete.
   ``word1`` gate (``clknet_4_1_0_u_write_port_0/_4617_``), against 18 pins
   and 103.6 ps on G5. The leaf move takes most of the clock slew misses but
   not all; the remaining leaf is not one that the move reaches.
+
+7. Before run F4
+================
+
+The machine was new, so the flow was built again from an empty ``build/``:
+synthesis and placement of commit 70aeefb (run P5), 19:16 to 19:36, then
+the clock tree and global route with the working tree that became commit
+202b14d (run G8). Variants ``t3`` and ``t4`` start from P5's placed database
+(8 and 7 threads, stopped after global route). Clock slew is from
+``scripts/clock_slew_report.tcl`` at TT on global-route parasitics; hold
+buffers from ``scripts/hold_buffer_report.tcl`` (all stages up to global
+route).
+
+.. table:: Clock tree and global route from P5's placement
+
+   ================================  =========  =========  =========
+   Figure                            G8         G9 (t3)    G10 (t4)
+   ================================  =========  =========  =========
+   Far registers moved / copies      none       32 / 0     32 / 12
+   Leaf buffers moved to centre      57         66         69
+   Delay buffers (balancing)         393        414        429
+   Insertion, SS, placement est.     352.7 ps   352.7 ps   354.3 ps
+   Skew, SS, placement est.          75.3 ps    60.3 ps    61.9 ps
+   Setup at SS after GRT repair      +2.6 ps    +15.7 ps   +1.6 ps
+   Hold at FF after GRT repair       +14.8 ps   +14.2 ps   +11.4 ps
+   Global-route overflow             0          0          0
+   Hold buffers                      4,609      4,014      5,542
+   Clock pins over 60 ps at TT       3          2          0
+   Worst clock-pin slew at TT        82.2 ps    74.1 ps    34.0 ps
+   ================================  =========  =========  =========
+
+- G8: the scan inputs' own hold margin (40 ps, ``SCAN_IN_HOLD_MARGIN``) took
+  5, 2 and 1 buffers at global route, and the slew margin was 30%. Three
+  clock pins read over 60 ps. Their global-route guides show the cause: on
+  ``clknet_4_6__leaf_g_bank[5].u_bank/_143_``, nine registers stand at 96 to
+  101 um x 58 to 61 um and two (``read_data[85]``, ``read_data[91]``) at
+  58.6 um x 65 to 68 um; the branch to those two leaves the leaf buffer on
+  M3, runs north to y = 86.6 um, west on M2 and back south, about 100 um of
+  M2 and M3 round the SRAM. Write port 0's ``word1[76]`` stood 30 um from the
+  four other registers of its leaf and was routed the same way. The global
+  router keeps its clock layer range only for the nets above the leaves, so
+  ``flow/scripts/clock_layers.tcl`` (clock nets on M4 to M7) changed nothing
+  at the leaves: its clock tree came out identical to G8's and its global
+  route (variant ``t2``) was stopped.
+- G9: registers more than 20 um from their leaf's median centre move to the
+  nearest leaf of the same clock within 20 um (``leaf_move.tcl``,
+  ``reassign``): 32 moved, 19 had no such leaf. Bank 5's two registers were
+  among the 19 and still read 74.1 ps.
+- G10 (commit 1072864): the registers so left get a copy of their leaf buffer
+  among them (12 copies, 1 to 4 registers each). No clock pin reads over
+  60 ps at TT; setup is lower than G9's (+1.6 ps at SS), and the
+  routed-database repair now swaps thresholds for setup as well (E7).
+- E7: the routed-database stage's new first step, threshold swaps
+  (``flow/scripts/eco_vt.tcl``), was run on G8's global-route database with
+  global-route parasitics in place of the extraction (variant ``ecotest``,
+  a test of the stage's control flow only). It read 1 setup endpoint at
+  -4.6 ps and 2 slew pins; 1 slew driver and 2 setup cells were swapped, and
+  setup went to +2.6 ps at SS, hold stayed at +14.5 ps at FF. One slew pin
+  was left (its driver has no faster flavour), so the stage went on to the
+  buffer repair, which stopped there (EST-0104) because global-route
+  parasitics were left in place of the extracted ones; in the real stage the
+  extracted SPEF is read, as in runs E4 to E6.

@@ -49,6 +49,11 @@ followed.
    E6     F3, DRT-1231 nets rerouted      ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    C5     F3's placement, leaves moved    clock tree   +14.1     0          +12.6     n/a       n/a   n/a     n/a         release_build.rst
    G7     C5                              global rt.   0.0       0          +10.5     0         n/a   n/a     n/a         release_build.rst
+   P5     commit 70aeefb, new machine     placement    +79.4     0          n/a       n/a       n/a   42,366  14,780      release_build.rst
+   G8     P5, flow of 202b14d             global rt.   +2.6      0          +14.8     0         n/a   n/a     15,588      release_build.rst
+   G9     P5, far registers moved         global rt.   +15.7     0          +14.2     0         n/a   n/a     15,539      release_build.rst
+   G10    P5, commit 1072864              global rt.   +1.6      0          +11.4     0         n/a   n/a     15,683      release_build.rst
+   E7     G8, threshold swaps (test)      ECO          +2.6      0          +14.5     n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
