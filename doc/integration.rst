@@ -213,13 +213,14 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate. On run F3 (commit 0b4e943, the first ``make signoff``
-from a clean checkout) the tree meets both targets of Section 4 (349.5 ps of
-insertion and 61.7 ps of skew at SS, over all 7,133 register and SRAM clock
+there as an estimate. On run F4 (commit 1072864, ``make signoff`` from a
+clean checkout) the tree meets both targets of Section 4 (348.4 ps of
+insertion and 76.8 ps of skew at SS, over all 7,133 register and SRAM clock
 pins, scripts/clock_tree_report.tcl on extracted parasitics). The sign-off
-command reads the mean clock arrival at the registers as 316.0 ps at SS,
-253.4 ps at TT and 220.2 ps at FF; these are the latencies that a top level
-balances its neighbours to. The Liberty views of F3 match the routed macro
-within 0.3 ps at all three corners. F3 is not signed off (two scan-input hold
-endpoints, clock slew on 20 pins and data slew on 6 pins, see the README), so
-these figures may still move by a few picoseconds before release.
+command reads the mean clock arrival at the registers as 312.4 ps at SS,
+249.8 ps at TT and 216.4 ps at FF; these are the latencies that a top level
+balances its neighbours to. The Liberty views of F4 match the routed macro
+within 0.5 ps at all three corners. F4 is not signed off (one data pin over
+the slew limit, and the recorded figures were an older run's; see the
+README), so these figures may still move by a few picoseconds before
+release.

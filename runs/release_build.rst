@@ -300,3 +300,70 @@ route).
   buffer repair, which stopped there (EST-0104) because global-route
   parasitics were left in place of the extracted ones; in the real stage the
   extracted SPEF is read, as in runs E4 to E6.
+
+8. Run F4: ``make signoff`` in one call
+========================================
+
+The fourth build was one ``make signoff`` in a clean clone of commit 1072864
+with an empty ``build/``, stages at 8 threads, detailed routing and the
+routed-database repair at 14, and ``signoff run`` at 8 jobs. Nothing was
+changed in the checkout while it ran. It started at 21:20 and ended at 01:16
+(3 h 58 min). The flow's log lines are those of ``make signoff``'s output.
+
+.. table:: Stages of F4
+
+   =====================  =========  ===========================================
+   Stage                  Took       Figures (the flow's own, then sign-off's)
+   =====================  =========  ===========================================
+   Synthesis to place     15 min     42,366 cells, 7,127 flip-flops; 14,791 um2
+   Clock tree (C9)        10 min     27 registers moved to a nearer leaf, 13
+                                     leaf buffer copies, 69 leaf buffers moved,
+                                     432 delay buffers; 3,591 hold buffers;
+                                     setup +8.1 ps SS, hold +11.1 ps FF
+   Global route (G11)     27 min     no overflow; 539 hold buffers and 6 on
+                                     scan inputs; setup +10.1 ps SS, hold
+                                     +10.9 ps FF; 15,581 um2; 0 clock pins
+                                     over 60 ps at TT (worst 39.0 ps)
+   Detailed route (R6)    92 min     16,414 violations after pass 0, 2,329,
+                                     1,599, 103, 11, 1, 1, 0; 25.2 GB
+   Repair (E8)            60 min     threshold swaps kept, buffers stopped
+                                     (below)
+   Final, views, checks   35 min     sign-off ``SIGNOFF FAIL``
+   =====================  =========  ===========================================
+
+E8 read the routed database on its own extraction at setup -12.7 ps at SS (2
+endpoints), hold +35.1 ps at SS and +9.1 ps at FF, and 1 slew miss. The
+threshold swaps (``flow/scripts/eco_vt.tcl``) swapped 1 cell for setup and
+took setup to +4.3 ps at SS; the slew miss's driver
+(``g_bank[3].u_bank/wire10460``) gave no swap that lowered the misses. The
+buffer repair that followed (slew margin 5%) added 12 cells, and 24 nets
+lost their wires. The incremental detailed route then ran its passes over
+the whole block (1,004 and 771 violations after the first two) and stopped
+in the third with::
+
+   [ERROR DRT-1231] Pin u_rebuild/sum_e4\[173\]$_DFFE_PP_/SI does not have access point
+
+on a register that the repair had not touched, so the stage ended at its
+60-minute bound and kept the database with its threshold swaps
+(``5_route_swapped.odb``), as written.
+
+Sign-off on F4: 25 checks passed; failed: slack and clocks, each only on a
+pending row that had nothing left under it (hold +9.1 ps at FF, +21.9 ps at
+SS, +19.7 ps at TT; clock slew 37.0 ps at TT, port skew 46.1 ps); open:
+electrical (``g_bank[3].u_bank/place5050/A`` at 0.4395 ns at SS against
+0.32 ns, the net that E8 buffered) and record (wire length 475,367 um, 2.07%
+under run F2's recorded 485,404 um). Setup +4.3 ps at SS in ``func``, static
+IR drop 0.64%, 0 router violations, 0 judged DRC markers, power 56.2 mW.
+The project checks passed, 11 of 11: scan shift (16 chains, 7,127 flops),
+scan timing, four-state simulation, SLVT share 3.53%, floorplan, clock tree
+(348.4 ps and 76.8 ps at SS on extracted parasitics), column DRC, Liberty
+views at SS, TT and FF (0.5, 0.3 and 0.3 ps), and the depth test.
+
+The guides: ``flow/scripts/eco_hold.tcl`` removed the global-route guides of
+every net that kept its wires (49,981 nets on E8) before its detailed route.
+In all three failures (E4, E6, E8) the route stopped in the third pass, the
+first in which the router rips up and reroutes nets beyond the changed ones,
+and always on a pin of a register that the repair had not touched, whose
+nets had most likely kept their wires and so lost their guides. That is a
+hypothesis, not a finding: the guides are kept from the commit after F4, and
+that change is being tried on F4's routed database (run E9).

@@ -54,6 +54,10 @@ followed.
    G9     P5, far registers moved         global rt.   +15.7     0          +14.2     0         n/a   n/a     15,539      release_build.rst
    G10    P5, commit 1072864              global rt.   +1.6      0          +11.4     0         n/a   n/a     15,683      release_build.rst
    E7     G8, threshold swaps (test)      ECO          +2.6      0          +14.5     n/a       n/a   n/a     n/a         release_build.rst
+   G11    commit 1072864, clean checkout  global rt.   +10.1     0          +10.9     0         n/a   n/a     15,581      release_build.rst
+   R6     G11                             det. route   n/a       n/a        n/a       n/a       0     n/a     n/a         release_build.rst
+   E8     R6, repair on routed db         ECO          +4.3      0          +9.1      n/a       n/a   n/a     n/a         release_build.rst
+   F4     E8 (swaps kept), sign-off       final        +4.3      0          +9.1      n/a       0     49,474  7,016       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
