@@ -51,9 +51,15 @@ failed: slack, clocks; open: electrical, record. Two of the four are rows of
    and its detailed route stopped in the third pass with DRT-1231 on an
    untouched register (`u_rebuild/sum_e4[173]` SI), as in runs E4 and E6,
    so the stage kept the database with its threshold swaps.
-4. Record (open): `runs/signoff.csv` held run F2's figures, and F4's wire
-   length (475,367 um) is 2.07% under them, just over the 2% that the
-   check allows.
+4. Record (open on F4): `runs/signoff.csv` held run F2's figures, and F4's
+   wire length (475,367 um) is 2.07% under them, just over the 2% that the
+   check allows. After F4, `signoff run signoff/lhotse_sbuf.toml --record`
+   ran on F4's build (its checkout at commit 1072864 with the pending list
+   of the next commit) and wrote F4's figures to `runs/signoff.csv`, which is
+   committed as written. That run's verdict: 27 passed; failed: record,
+   only on the pending row for the record, which has since been removed;
+   open: electrical. With the present pending list, F4's build therefore
+   has one open item, the data-slew pin; this was not run again as a whole.
 
 Passing on F4: lock, design, size, structure, equiv, placement, bench, lvs,
 grid, crossings, macros, parasitics, corners, power, routing (0
@@ -67,11 +73,12 @@ the copy moved 20 nm is caught), and the Liberty views at SS, TT and FF
 (worst difference 0.5 ps on 1,430 arcs, limit 5 ps).
 
 Open, in order: the DRT-1231 of the routed-database repair's incremental
-detailed route. The stage removed the global-route guides of every net that
-kept its wires, and the third pass is the first to reroute nets beyond the
-changed ones; the guides are now kept (working change, being tried on F4's
-routed database). Then `signoff run --record` on a full run, and one more
-`make signoff` from a clean checkout and, on a pass, `--release`.
+detailed route, which keeps the last slew pin open. The stage removed the
+global-route guides of every net that kept its wires, and the third pass is
+the first to reroute nets beyond the changed ones; the guides are now kept
+(commit 18e56a0), and that change is being tried on F4's routed database
+(run E9). Then one more `make signoff` from a clean checkout and, on a pass,
+`signoff run signoff/lhotse_sbuf.toml --release`.
 
 ## Release 1.0
 
