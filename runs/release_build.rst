@@ -365,5 +365,14 @@ In all three failures (E4, E6, E8) the route stopped in the third pass, the
 first in which the router rips up and reroutes nets beyond the changed ones,
 and always on a pin of a register that the repair had not touched, whose
 nets had most likely kept their wires and so lost their guides. That is a
-hypothesis, not a finding: the guides are kept from the commit after F4, and
-that change is being tried on F4's routed database (run E9).
+hypothesis, and run E9 refuted it. E9 ran the same stage on F4's routed
+database (8 threads, commit 18e56a0's ``eco_hold.tcl``) with every guide
+kept: the same 12 cells and 24 nets, 960 and 771 violations after the first
+two passes, and the same stop in the third::
+
+   [ERROR DRT-1231] Pin u_rebuild/sum_e4\[173\]$_DFFE_PP_/SI does not have access point
+
+The guides are therefore not the cause, and the stage is back to the version
+that F4 ran (commit 1072864). That the same untouched register fails with and
+without the guides suggests that its pins lose access to something that the
+repair placed or legalized beside it; this has not been checked.

@@ -58,6 +58,7 @@ followed.
    R6     G11                             det. route   n/a       n/a        n/a       n/a       0     n/a     n/a         release_build.rst
    E8     R6, repair on routed db         ECO          +4.3      0          +9.1      n/a       n/a   n/a     n/a         release_build.rst
    F4     E8 (swaps kept), sign-off       final        +4.3      0          +9.1      n/a       0     49,474  7,016       release_build.rst
+   E9     R6, repair with guides kept     ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

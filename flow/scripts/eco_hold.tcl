@@ -233,12 +233,17 @@ if { $changed == 0 && [dict size $touched] == 0 } {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 eco_step "global route"
 
-# The routed database still holds the global-route guides of every net, and
-# they are kept. An earlier version removed the guides of the nets that keep
-# their wires; the incremental detailed route then stopped in its third pass
-# with DRT-1231 (a pin without an access point) on registers that the ECO had
-# not touched (runs E4, E6 and F4), the pass in which the router starts to
-# rip up and reroute nets beyond the changed ones, which then had no guides.
+# The routed database still holds the global-route guides of every net.
+# Detailed routing reads all of them and assigns tracks to nets that keep
+# their wires, so the guides of those nets are removed.
+set kept 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 996 "Guides removed from $kept nets that keep their wires"
 
 # -----------------------------------------------------------------------------
 # Routing, fill and supplies

@@ -50,7 +50,8 @@ failed: slack, clocks; open: electrical, record. Two of the four are rows of
    pin. The buffer repair that followed added 12 cells and rerouted 24 nets,
    and its detailed route stopped in the third pass with DRT-1231 on an
    untouched register (`u_rebuild/sum_e4[173]` SI), as in runs E4 and E6,
-   so the stage kept the database with its threshold swaps.
+   so the stage kept the database with its threshold swaps. Run E9, the same
+   stage with the global-route guides kept, stopped the same way.
 4. Record (open on F4): `runs/signoff.csv` held run F2's figures, and F4's
    wire length (475,367 um) is 2.07% under them, just over the 2% that the
    check allows. After F4, `signoff run signoff/lhotse_sbuf.toml --record`
@@ -73,11 +74,12 @@ the copy moved 20 nm is caught), and the Liberty views at SS, TT and FF
 (worst difference 0.5 ps on 1,430 arcs, limit 5 ps).
 
 Open, in order: the DRT-1231 of the routed-database repair's incremental
-detailed route, which keeps the last slew pin open. The stage removed the
-global-route guides of every net that kept its wires, and the third pass is
-the first to reroute nets beyond the changed ones; the guides are now kept
-(commit 18e56a0), and that change is being tried on F4's routed database
-(run E9). Then one more `make signoff` from a clean checkout and, on a pass,
+detailed route, which keeps the last slew pin open. Keeping the global-route
+guides of the nets that keep their wires (run E9, on F4's routed database)
+did not change it: the same register (`u_rebuild/sum_e4[173]` SI) failed in
+the same pass, so the stage is back to F4's version. The next thing to check
+is whether the repair's new or legalized cells block that register's pin
+access. Then one more `make signoff` from a clean checkout and, on a pass,
 `signoff run signoff/lhotse_sbuf.toml --release`.
 
 ## Release 1.0
