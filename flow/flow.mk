@@ -93,44 +93,20 @@ route-from-grt:
 eco: route
 	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-from-route
 
-# Each attempt of the stage has ECO_TIMEOUT minutes. Detailed routing on the
-# routed database can stop with DRT-1231 (a pin without access point) on a
-# net that the repair did not touch: the pin is then written to
-# 5_eco_noaccess.txt, and the next attempt, which repeats the same repair,
-# routes that instance's nets again from their guides (eco_hold.tcl), up to
-# ECO_ATTEMPTS attempts. The log of each failed attempt is kept as
-# 5_4_eco_attempt<N>.log. If the stage fails otherwise, runs out of time or
-# runs out of attempts, the routed database is restored with the threshold
-# swaps of the stage's first step (5_route_swapped.odb), or as detailed
-# routing left it if the stage ended before them; the failure is logged, and
-# the misses go to sign-off.
-ECO_TIMEOUT  ?= 45
-ECO_ATTEMPTS ?= 4
-FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/lhotse_sbuf/$(FLOW_VARIANT)
+# The stage has ECO_TIMEOUT minutes. If it fails or runs out of time, the
+# routed database is restored with the threshold swaps of the stage's first
+# step (5_route_swapped.odb), or as detailed routing left it if the stage
+# ended before them; the failure is logged, and the misses go to sign-off.
+ECO_TIMEOUT ?= 60
 
 eco-from-route:
-	rm -f $(FLOW_RESULTS)/5_eco_noaccess.txt $(FLOW_REPORTS)/eco_failed.txt $(FLOW_LOGS)/5_4_eco_attempt*.log
-	attempt=1; \
-	while :; do \
-	  if timeout $(ECO_TIMEOUT)m $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
-	       RUN_LOG_NAME_STEM=5_4_eco ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc \
-	       ECO_NOACCESS_FILE=$(FLOW_RESULTS)/5_eco_noaccess.txt; then status=0; break; fi; \
-	  cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco.log | head -n 1); \
-	  if [ -z "$$pin" ] || [ $$attempt -ge $(ECO_ATTEMPTS) ]; then status=1; break; fi; \
-	  if grep -qxF "$$pin" $(FLOW_RESULTS)/5_eco_noaccess.txt 2>/dev/null; then \
-	    echo "DRT-1231 again on $$pin, whose nets this attempt routed again"; status=1; break; fi; \
-	  printf '%s\n' "$$pin" >> $(FLOW_RESULTS)/5_eco_noaccess.txt; \
-	  echo "ECO attempt $$attempt stopped with DRT-1231 on $$pin: its instance's nets are routed again in attempt $$((attempt + 1))"; \
-	  attempt=$$((attempt + 1)); \
-	done; \
-	if [ $$status -ne 0 ]; then \
-	  if [ -e $(FLOW_RESULTS)/5_route_swapped.odb ]; then kept=swapped; else kept=pre_eco; fi; \
-	  echo "ECO stage failed, timed out after $(ECO_TIMEOUT) min or ran out of attempts in attempt $$attempt: routed database kept (5_route_$$kept)" \
-	    | tee $(FLOW_REPORTS)/eco_failed.txt; \
-	  cp $(FLOW_RESULTS)/5_route_$$kept.odb $(FLOW_RESULTS)/5_route.odb; \
-	  cp $(FLOW_RESULTS)/5_route_$$kept.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	fi
+	timeout $(ECO_TIMEOUT)m $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc \
+	|| { if [ -e $(FLOW_RESULTS)/5_route_swapped.odb ]; then kept=swapped; else kept=pre_eco; fi; \
+	     echo "ECO stage failed or timed out after $(ECO_TIMEOUT) min: routed database kept (5_route_$$kept)" \
+	       | tee $(FLOW_REPORTS)/eco_failed.txt; \
+	     cp $(FLOW_RESULTS)/5_route_$$kept.odb $(FLOW_RESULTS)/5_route.odb; \
+	     cp $(FLOW_RESULTS)/5_route_$$kept.sdc $(FLOW_RESULTS)/5_route.sdc; }
 	test -e $(FLOW_RESULTS)/5_route.odb
 	-$(MAKE) -f $(FLOW_DIR)/flow.mk hold-report
 

@@ -213,48 +213,6 @@ foreach {name net} $touched {
 }
 utl::info FLW 992 "Instances added, resized or moved: $changed, removed: $removed; nets to route again: [dict size $touched] ($repinned by changed pins only)"
 
-# Pins that an earlier attempt of this stage could not reach (DRT-1231, "Pin
-# ... does not have access point", flow.mk: eco-from-route). Detailed routing
-# rips up untouched nets near its violations and then finds no access point
-# on some of their pins; the nets of such a pin's instance (its clock net
-# excepted) lose their wires as well and keep their global-route guides, so
-# that they are routed again from the start. Each line of the file names one
-# pin; a pin whose instance is not found stops the stage.
-set extra 0
-if { [env_var_exists_and_non_empty ECO_NOACCESS_FILE] && [file exists $::env(ECO_NOACCESS_FILE)] } {
-  set channel [open $::env(ECO_NOACCESS_FILE) r]
-  set pins [split [string trim [read $channel]] "\n"]
-  close $channel
-  foreach pin $pins {
-    set pin [string trim $pin]
-    if { $pin eq "" } {
-      continue
-    }
-    set slash [string last "/" $pin]
-    set inst_name [string range $pin 0 [expr { $slash - 1 }]]
-    set term_name [string range $pin [expr { $slash + 1 }] end]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" } {
-      utl::error FLW 819 "Pin $pin of an earlier DRT-1231 names no instance of the block"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [dict exists $touched [$net getName]] } {
-        continue
-      }
-      set type [$net getSigType]
-      if { $type eq "SIGNAL" || ($type eq "CLOCK" && [[$iterm getMTerm] getName] eq $term_name) } {
-        set wire [$net getWire]
-        if { $wire ne "NULL" } {
-          odb::dbWire_destroy $wire
-        }
-        incr extra
-        utl::info FLW 820 "Net [$net getName] of pin $pin (no access point in an earlier attempt) is routed again with its global-route guides"
-      }
-    }
-  }
-}
-
 # A larger change belongs before detailed routing, so the routed database is
 # then kept as it was and the misses go to sign-off.
 if { $changed > $::env(ECO_MAX_CHANGES) } {

@@ -8,6 +8,7 @@
 # over 1,000 iterations (run G1). It is given GRT_HOLD_MAX_ITERATIONS and a
 # raised buffer limit, although the iteration bound did not stop it after
 # the tree (run C2), and hold_patch.tcl mends the endpoints that it leaves.
+# Slew and capacitance are repaired once more after the last route.
 # Whatever is left is reported here and judged by sign-off.
 
 proc grt_repair_route { report } {
@@ -37,7 +38,20 @@ hold_patch::run $::env(SCAN_IN_HOLD_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env
   $::env(HOLD_PATCH_BUFFER) [get_ports scan_in*]
 grt_repair_route congestion_post_repair_timing.rpt
 
+# Slew and capacitance once more, on the routes that the hold buffers and
+# the last incremental route left: on run F4 that route had lengthened one
+# bank net (g_bank[3].u_bank/place5050/A, 367.8 ps at SS against 320 ps on
+# its global-route parasitics, 0.4395 ns once routed), which went to
+# detailed routing unrepaired and stayed open at sign-off. Repeated on F4's
+# global-route database, this step found 14 nets within the slew margin
+# and left none.
 estimate_parasitics -global_routing
+utl::info FLW 821 "Pins over the slew limit before the last design repair: [sta::max_slew_violation_count], over the capacitance limit: [sta::max_capacitance_violation_count]"
+repair_design_helper
+grt_repair_route congestion_post_repair_slew.rpt
+
+estimate_parasitics -global_routing
+utl::info FLW 822 "Pins over the slew limit after the last design repair: [sta::max_slew_violation_count], over the capacitance limit: [sta::max_capacitance_violation_count]"
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
     set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
