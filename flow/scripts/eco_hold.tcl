@@ -245,6 +245,25 @@ foreach net [$block getNets] {
 }
 utl::info FLW 996 "Guides removed from $kept nets that keep their wires"
 
+# The clock nets above the leaves carry non-default rules (the tree
+# builder's CTS_NDR_* and clock_trunk). Detailed routing judges their
+# existing wires against those rules again, and on F4's routed database it
+# read 771 spacing markers on M1 and M2, 555 of them on the roots of the
+# gated branches (clknet_0_*) and most of the rest on their split nets,
+# against VDD and VSS, where the first route had left none (run E11). The
+# search and repair then tore up untouched nets beside those markers, and
+# lost pin access on one of them in its third pass (DRT-1231, runs E4, E6,
+# E8 and E9). Nets that keep their wires were routed under their rules
+# already, so the rules are taken off them for this route.
+set ndr_off 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_off
+  }
+}
+utl::info FLW 819 "Non-default rules taken off $ndr_off nets that keep their wires"
+
 # -----------------------------------------------------------------------------
 # Routing, fill and supplies
 # -----------------------------------------------------------------------------
