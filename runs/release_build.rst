@@ -376,3 +376,55 @@ The guides are therefore not the cause, and the stage is back to the version
 that F4 ran (commit 1072864). That the same untouched register fails with and
 without the guides suggests that its pins lose access to something that the
 repair placed or legalized beside it; this has not been checked.
+
+9. Before run F5
+================
+
+Runs E10 to E12 and the global-route check D1 used F4's databases (its
+checkout, with the scripts named below copied in); F4's own results were
+not changed, and each run wrote to a variant of its own.
+
+- E10: the routed-database stage of commit a82fdc6, which, when its detailed
+  route stops with DRT-1231, runs again with the named instance's nets
+  routed from their guides (up to four attempts). It was stopped by hand in
+  its first attempt, since run E6 had already done the same by hand: after
+  rerouting the nets of the named instance the route stopped in the same
+  pass on another untouched register. The retry was withdrawn (commit
+  4712dcf) without a result of its own.
+- E11: the stage of commit 5a5707b on F4's routed database with detailed
+  routing ended after two passes (``DETAILED_ROUTE_END_ITERATION=1``), to
+  get the router's marker report (``5_eco_drc.rpt``): 1,004 and 771
+  violations, as in E8. Of the 771 markers, 758 are metal spacing on M1
+  (272) and M2 (484), 11 cut spacing and 2 shorts; 758 name one of the 198
+  nets that carry a non-default rule (the tree builder's ``CTS_NDR_*`` and
+  the trunk's ``clock_trunk``), 555 of them a root of a gated branch
+  (``clknet_0_*``), mostly against VDD or VSS; the other 13 lie on nets of
+  the repair's new buffers. The first route had left none of them, so the
+  router judges wires that it had drawn under those rules differently when
+  it reads them back. The search and repair then tears up untouched nets
+  beside the markers, which is where pin access was lost in E4, E6, E8 and
+  E9.
+- D1: F4's global-route database (``5_1_grt.odb``) on its own global-route
+  parasitics (``estimate_parasitics -global_routing``): 1 pin over the slew
+  limit, ``g_bank[3].u_bank/place5050/A`` at 367.8 ps at SS against 320 ps,
+  the pin that stayed open at sign-off (0.4395 ns routed). The global-route
+  repair (``flow/scripts/grt_repair.tcl``) ran ``repair_design`` before
+  the hold repair and the last incremental route, and nothing judged slew
+  after them. ``repair_design`` run there found 14 nets within the margin
+  (30%), inserted 20 buffers, resized 1 cell, and read 0 slew violations
+  afterwards (its new nets on placement estimates, since they were not yet
+  routed). Commit 4712dcf adds that repair and an incremental route at the
+  end of the global-route repair, with the counts before and after in the
+  log (FLW-0821, FLW-0822).
+- E12: E11's stage with the non-default rules taken off the 198 nets that
+  keep their wires (commit 1cbd7f7), all passes: 239, 13, 7 and 0
+  violations, detailed routing 1,191 s, no DRT-1231, and no marker on M1.
+  After the stage, on its own extraction: setup +6.3 ps at SS, hold +9.1
+  ps at FF. The slew pin was still open (438.6 ps at SS): the stage's
+  ``repair_design`` buffered 14 other nets (12 buffers) and left the net
+  to ``place5050/A`` (``g_bank[3].u_bank/net10447``) as it was. That net
+  runs 265 um between pins 98 um apart (M2 26, M3 24, M4 62, M5 63, M6 43,
+  M7 47 um), around the SRAMs; ``repair_design`` sizes buffering on its
+  own Steiner estimate of the net, which is short. The stage therefore
+  cannot mend a net that the global route has lengthened, and the repair
+  belongs to global route (D1).

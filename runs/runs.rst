@@ -59,6 +59,10 @@ followed.
    E8     R6, repair on routed db         ECO          +4.3      0          +9.1      n/a       n/a   n/a     n/a         release_build.rst
    F4     E8 (swaps kept), sign-off       final        +4.3      0          +9.1      n/a       0     49,474  7,016       release_build.rst
    E9     R6, repair with guides kept     ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   E10    R6, DRT-1231 retry              ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   E11    R6, two passes, marker report   ECO          n/a       n/a        n/a       n/a       771   n/a     n/a         release_build.rst
+   D1     G11 (F4), slew on own estimate  global rt.   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   E12    R6, rules off kept clock nets   ECO          +6.3      0          +9.1      n/a       0     n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
