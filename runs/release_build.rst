@@ -428,3 +428,64 @@ not changed, and each run wrote to a variant of its own.
   own Steiner estimate of the net, which is short. The stage therefore
   cannot mend a net that the global route has lengthened, and the repair
   belongs to global route (D1).
+
+10. Run F5 and trial t5
+=======================
+
+Run F5 is one ``make signoff`` in a clean clone of commit 1cbd7f7 with an
+empty ``build/`` (stages at 8 threads, detailed routing and the
+routed-database repair at 14, ``signoff run`` at 8 jobs), started at 04:26.
+The two commits before it (4712dcf, 1cbd7f7) change only the end of the
+global-route repair and the routed-database stage, so F5 was expected to
+repeat F4 up to global route. It did not: synthesis and placement gave the
+same HPWL (338,782.8 um global, 346,053.8 um legalized), and the tree
+builder got the same list of nets (the ``CTS-0001`` line is the same), but
+it built their trees in another order (its ``CTS-0095`` lines differ) and
+the trees differ: 3,555 hold buffers after the tree (F4: 3,591), the far
+registers' leaf copies differ, and the tree's report at SS on placement
+estimates reads 352.9 ps and 84.1 ps (F4: 365.3 ps and 73.0 ps). Runs at
+the same thread count therefore do not repeat from the clock tree on; the
+cause inside the tree builder was not found.
+
+At global route F5 read (the flow's own figures):
+
+- first design repair 376 slew violations, 664 buffers in 346 nets; hold
+  repair 2,057 endpoints, 2,345 hold buffers (F4: 726 and 539);
+- the new last design repair (FLW-0821, FLW-0822): 8 pins over the slew
+  limit before it, 17 nets repaired with 28 buffers, 3 pins over after it,
+  all clock pins: the CLK pins of three clock gates of write port 1
+  (``u_write_port_1/_10068_`` to ``_10070_``, 326 ps at SS) on the first
+  channel's gate-tap net (``clktap_channel1_gate_net``), whose driver at
+  (53.7, 61.8) um also feeds clock gates at (14, 20) um; a clock net is not
+  the design repair's to mend;
+- setup +8.6 ps at SS; hold -11.1 ps at FF (F4: +10.9 ps), on paths from
+  ``u_write_port_1/word1`` to ``entry_data`` that launch 72 ps before they
+  capture (219.6 ps against 291.8 ps of clock delay at FF).
+
+Trial t5 started from F5's placed database (4 threads, stopped after global
+route) with one more tap, ``west_s`` at (16, 40) um on the west spine, for
+the clock gates there. Figures against F5 on the same placement:
+
+.. table:: Trial t5 against F5, same placement
+
+   ======================================  ===========  ===========
+   Figure                                  F5           t5
+   ======================================  ===========  ===========
+   Clock gates on the first channel's tap  23           12 (11 on west_s)
+   Delay buffers (balancing)               381          276
+   Insertion, SS, placement estimate       352.9 ps     336.7 ps
+   Skew, SS, placement estimate            84.1 ps      84.4 ps
+   Hold buffers after the tree             3,555        3,904
+   Hold buffers at global route            2,345        436
+   Slew pins over the limit, last repair   3            0
+   Setup at SS after global route          +8.6 ps      +5.2 ps
+   Hold at FF after global route           -11.1 ps     -7.3 ps
+   ======================================  ===========  ===========
+
+t5's four hold misses at FF are all ``scan_en`` to scan-enable pins of
+write port 0 (worst ``u_write_port_0/word1[39]`` SE, -7.3 ps), through the
+port's buffer tree; sign-off holds ``scan_en`` by case analysis in both
+modes, so they are not timed there, but the flow times them. In t5 the new
+tap also had a register buffer, which drew no register (all were nearer
+another tap) and was left without a load; the committed script gives the
+south-west tap a clock-gate buffer only.

@@ -63,6 +63,8 @@ followed.
    E11    R6, two passes, marker report   ECO          n/a       n/a        n/a       n/a       771   n/a     n/a         release_build.rst
    D1     G11 (F4), slew on own estimate  global rt.   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    E12    R6, rules off kept clock nets   ECO          +6.3      0          +9.1      n/a       0     n/a     n/a         release_build.rst
+   G12    commit 1cbd7f7, clean (F5)      global rt.   +8.6      n/a        -11.1     0         n/a   n/a     n/a         release_build.rst
+   t5     F5's placement, south-west tap  global rt.   +5.2      n/a        -7.3      0         n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
