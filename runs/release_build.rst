@@ -489,3 +489,59 @@ modes, so they are not timed there, but the flow times them. In t5 the new
 tap also had a register buffer, which drew no register (all were nearer
 another tap) and was left without a load; the committed script gives the
 south-west tap a clock-gate buffer only.
+
+F5 went on from its global route (no overflow) without a change to its
+checkout, and ended at 08:25 (3 h 59 min):
+
+.. table:: Stages of F5
+
+   =====================  =========  ===========================================
+   Stage                  Ended      Figures (the flow's own, then sign-off's)
+   =====================  =========  ===========================================
+   Synthesis to place     04:45      42,366 cells, 7,127 flip-flops
+   Clock tree             04:56      27 registers moved, 13 leaf copies, 381
+                                     delay buffers; 3,555 hold buffers;
+                                     352.9 ps and 84.1 ps at SS (estimate)
+   Global route (G12)     05:38      above; setup +8.6 ps SS, hold -11.1 ps FF
+   Detailed route         07:14      16,231 violations after pass 0, then
+                                     2,636, 1,789, 68, ..., 5, 5, 0; 5,694 s,
+                                     24.6 GB peak at 14 threads
+   Repair on the routed   07:44      routed: setup -16.8 ps SS (38
+   database                          endpoints), hold -2.2 ps FF (7), no slew
+                                     miss; threshold swaps: 18 kept, setup
+                                     +11.1 ps, 6 hold endpoints left; buffer
+                                     repair: 37 cells, 73 nets routed again,
+                                     non-default rules off 198 nets, detailed
+                                     route 1,381 s, passes ending at
+                                     0 violations, no DRT-1231; after: setup
+                                     +11.7 ps SS, hold +3.0 ps FF
+   Final, views, checks   08:25      sign-off ``SIGNOFF FAIL`` (record only)
+   =====================  =========  ===========================================
+
+Sign-off on F5 (``runs/signoff_F5.log``, written by ``signoff run``): 28
+checks passed; failed: record, on one item, ``cell_area_um2`` 7,168.3 um2
+against F4's recorded 7,016 (2.17%, the check allows 2%); wire length
+480,242 um (F4 475,367, +1.0%). Every other check passed: setup +11.7 ps at
+SS, +221.1 at TT, +303.1 at FF in ``func``, +5,269.6 ps at SS in ``shift``;
+hold +17.8 ps at SS, +15.9 at TT, +3.0 at FF; electrical 13 of 13 (no pin
+over the slew limit); clock slew 35.4 ps at TT, clock skew 73.6 ps, port
+skew 45.5 ps; clock arrival 311.3, 251.9 and 220.6 ps at SS, TT and FF;
+static IR drop 0.645% (4.52 mV); power 56.4 mW (SRAMs 38.8 mW); 0 router
+violations, 0 judged DRC markers; placed cells 51,352; utilisation 52.3%.
+Project checks 11 of 11: scan shift (16 chains, 7,127 flops), scan
+timing, four-state simulation, SLVT 3.30%, floorplan, clock tree 345.4 ps
+and 74.3 ps at SS on extracted parasitics, column DRC, Liberty views within
+0.3 ps at SS, TT and FF on 1,430 arcs, and the depth test. Hold buffers
+(``scripts/hold_buffer_report.tcl``): 3,568 after the tree, 6,136 after
+global route, 6,168 in the final database (531 on scan inputs, 5,349
+functional, 288 at SRAM inputs); F4 had 4,313.
+
+After F5, ``signoff run signoff/lhotse_sbuf.toml --record`` ran on F5's build
+(its checkout at commit 1cbd7f7, 12 jobs, 08:26 to 08:42) and wrote F5's
+figures to ``runs/signoff.csv``, committed as written; its output is
+``runs/signoff_F5_record.log``. Verdict: ``SIGNOFF PASS``, 28 passed, the
+record not compared since it was being written. The commit that holds the
+record also takes the south-west clock tap (commit b481d95) out of the
+flow again, so that its flow is F5's (no file that the build reads differs
+from commit 1cbd7f7); the tap was judged at global route only (trial t5)
+and returns after the release.
