@@ -213,14 +213,15 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate. On run F4 (commit 1072864, ``make signoff`` from a
-clean checkout) the tree meets both targets of Section 4 (348.4 ps of
-insertion and 76.8 ps of skew at SS, over all 7,133 register and SRAM clock
-pins, scripts/clock_tree_report.tcl on extracted parasitics). The sign-off
-command reads the mean clock arrival at the registers as 312.4 ps at SS,
-249.8 ps at TT and 216.4 ps at FF; these are the latencies that a top level
-balances its neighbours to. The Liberty views of F4 match the routed macro
-within 0.5 ps at all three corners. F4 is not signed off (one data pin over
-the slew limit, and the recorded figures were an older run's; see the
-README), so these figures may still move by a few picoseconds before
-release.
+there as an estimate. On run F5 (commit 1cbd7f7, ``make signoff`` from a
+clean checkout; release 1.0 at commit a6287ef is signed off on its build)
+the tree meets both targets of Section 4 (345.4 ps of insertion and 74.3 ps
+of skew at SS, over all 7,133 register and SRAM clock pins,
+scripts/clock_tree_report.tcl on extracted parasitics). The sign-off
+command reads the mean clock arrival at the registers as 311.3 ps at SS,
+251.9 ps at TT and 220.6 ps at FF; these are the latencies that a top level
+balances its neighbours to. The Liberty views of F5 match the routed macro
+within 0.3 ps at all three corners. Two clean runs of the same flow (F4 and
+F5) built different clock trees, with arrivals 1 to 4 ps apart at each
+corner (F4: 312.4, 249.8 and 216.4 ps), so a later build's views must be
+used with that build's GDS.

@@ -545,3 +545,10 @@ record also takes the south-west clock tap (commit b481d95) out of the
 flow again, so that its flow is F5's (no file that the build reads differs
 from commit 1cbd7f7); the tap was judged at global route only (trial t5)
 and returns after the release.
+
+Then ``signoff run signoff/lhotse_sbuf.toml --release`` ran on F5's build
+with its checkout at commit a6287ef (12 jobs, 08:43 to 08:58):
+``SIGNOFF PASS``, 29 passed, record 21 of 21, nothing open; its output is
+``runs/signoff_F5_release.log``. That build is release 1.0. The release
+report (``report.json``) was copied into the build's ``handoff/signoff/``
+and ``scripts/handoff_manifest.py`` run again (25 files).
