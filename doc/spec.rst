@@ -410,10 +410,14 @@ insertion delay, and the top level balances its own tree to it.
 The tree has a fixed trunk, and below it the tree builder's own trees. The
 trunk's root buffer stands 6 um below the ``clk`` pin. Three spine buffers
 stand 15 um above the macro row, over the west region, the middle channel and
-the east region, and feed six taps: the west region, the three macro channels,
-and the north and south halves of the east region. Each tap holds two buffers.
-One drives the nearby clock gates directly, and the other drives a tree that
-the tree builder makes for the nearby ungated registers. A clock gate with
+the east region, and feed seven taps: the north and south halves of the west
+region, the three macro channels, and the north and south halves of the east
+region. Each tap holds two buffers, the south-west tap one. One drives the
+nearby clock gates directly, and the other drives a tree that the tree builder
+makes for the nearby ungated registers. The south-west tap drives only the
+clock gates at the south end of the write ports, which are up to 80 um from
+the first channel's tap; fed from there, three of their clock pins read
+326 ps at SS on run F5's global route, over the 320 ps slew limit. A clock gate with
 more than 130 registers is copied, one copy for each group of registers found
 by their places, so that no gated tree needs more than two buffer levels. The
 trunk nets are routed at twice the normal width and spacing.
@@ -427,7 +431,7 @@ The levels of the tree are given in the next table.
    ============  ==============  ==============  ==========================================
    Root          BUFx24 SLVT     1               3 spine buffers
    Spine         BUFx24 SLVT     3               1 to 3 taps, up to 70 um away
-   Gate tap      BUFx24 SLVT     6               2 to 24 clock gates
+   Gate tap      BUFx24 SLVT     7               2 to 23 clock gates
    Register tap  BUFx12 SLVT     6               a tree of 18 to 218 registers
    Clock gate    ICGx4           86              a tree of at most about 130 registers
    Tree          BUFx12 SLVT     1 or 2 levels   leaf nets of up to about 12 registers

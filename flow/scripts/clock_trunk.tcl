@@ -34,10 +34,14 @@ proc trunk_net { name driver } {
 # Trunk
 # -----------------------------------------------------------------------------
 # The root stands under the clk pin. Three spine buffers, 15 um above the
-# macro row, feed six taps: the west region, the three macro channels and
-# the east region in two halves. Each tap has one buffer for
-# its clock gates, whose net is left as built, and one for its ungated
-# registers, whose net gets a tree from the tree builder.
+# macro row, feed seven taps: the west region in two halves, the three macro
+# channels and the east region in two halves. Each tap has one buffer for
+# its clock gates, whose net is left as built, and all but the south-west tap
+# one for its ungated registers, whose net gets a tree from the tree builder.
+# The south-west tap serves only the clock gates of the write ports' south
+# end: from the first channel's tap they stood up to 80 um away, and on run
+# F5's global route three of their clock pins read 326 ps at SS, over the
+# 320 ps limit (trial t5 in the run records: none over with this tap).
 set root_master  BUFx24_ASAP7_75t_SL
 set spine_master BUFx24_ASAP7_75t_SL
 set gate_master  BUFx24_ASAP7_75t_SL
@@ -49,14 +53,15 @@ set spines {
   east   175.0 100.0
 }
 
-#          name      spine   x      y
+#          name      spine   x      y      buffers
 set taps {
-  west      west   16.0  104.0
-  channel1  west   54.5   62.0
-  channel2  middle 102.0  62.0
-  channel3  east  149.4   62.0
-  east_n    east  200.0  112.0
-  east_s    east  200.0   56.0
+  west      west   16.0  104.0  {gate reg}
+  west_s    west   16.0   40.0  {gate}
+  channel1  west   54.5   62.0  {gate reg}
+  channel2  middle 102.0  62.0  {gate reg}
+  channel3  east  149.4   62.0  {gate reg}
+  east_n    east  200.0  112.0  {gate reg}
+  east_s    east  200.0   56.0  {gate reg}
 }
 
 set clock_net [[$block findBTerm clk] getNet]
@@ -221,8 +226,9 @@ foreach {name x y} $spines {
 }
 
 set tap_names {}
-foreach {name spine x y} $taps {
-  foreach kind {gate reg} {
+foreach {name spine x y kinds} $taps {
+  set tap_kinds($name) $kinds
+  foreach kind $kinds {
     set inst [trunk_buffer clktap_${name}_$kind [set ${kind}_master] $x $y]
     [$inst findITerm A] connect $spine_net($spine)
     set tap_net($name,$kind) [trunk_net clktap_${name}_${kind}_net $inst]
@@ -235,13 +241,17 @@ foreach {name spine x y} $taps {
 # -----------------------------------------------------------------------------
 # Sinks to the nearest tap
 # -----------------------------------------------------------------------------
-proc nearest_tap { iterm } {
+proc nearest_tap { iterm kind } {
   upvar tap_point tap_point
+  upvar tap_kinds tap_kinds
   lassign [[$iterm getInst] getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   set best_distance 1e30
   foreach name [array names tap_point] {
+    if { $kind ni $tap_kinds($name) } {
+      continue
+    }
     lassign $tap_point($name) tx ty
     set d [expr { abs($x / double($dbu) - $tx) + abs($y / double($dbu) - $ty) }]
     if { $d < $best_distance } {
@@ -257,12 +267,12 @@ foreach name $tap_names {
   set count($name,reg) 0
 }
 foreach iterm $gates {
-  set name [nearest_tap $iterm]
+  set name [nearest_tap $iterm gate]
   $iterm connect $tap_net($name,gate)
   incr count($name,gate)
 }
 foreach iterm $registers {
-  set name [nearest_tap $iterm]
+  set name [nearest_tap $iterm reg]
   $iterm connect $tap_net($name,reg)
   incr count($name,reg)
 }
@@ -291,7 +301,9 @@ foreach net $trunk_nets {
 # clock gates' tap nets are left as built.
 set ::clock_tree_nets {}
 foreach name $tap_names {
-  lappend ::clock_tree_nets [$tap_net($name,reg) getName]
+  if { "reg" in $tap_kinds($name) } {
+    lappend ::clock_tree_nets [$tap_net($name,reg) getName]
+  }
 }
 foreach iterm $gates {
   set gated [[[$iterm getInst] findITerm GCLK] getNet]

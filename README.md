@@ -82,8 +82,9 @@ Still open, with figures from F5:
    pins on the first channel's tap net read 326 ps at SS (limit 320 ps);
    once routed they met the limit. A south-west tap for those gates (trial
    t5 on F5's placement: none over the limit, 436 hold buffers at global
-   route against 2,345) is in commit b481d95 and comes back after the
-   release; it has been judged at global route only.
+   route against 2,345) is in the flow again from the commit after the
+   release on, so the current flow differs from the released build's in
+   this tap; it has been judged at global route only, not routed.
 
 ## Release 1.0
 
@@ -107,7 +108,7 @@ Still open, with figures from F5:
 - Open: a clean `make signoff` of the release commit in one call (runs do
   not repeat from the clock tree on, so its figures will differ); hold
   buffers (6,168, not hundreds); the south-west clock tap, judged at global
-  route only, which returns in the commit after the release; the items in
+  route only, which is in the flow again after the release commit; the items in
   `runs/release_build.rst` section 10.
 
 ## Targets and results
