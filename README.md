@@ -43,8 +43,9 @@ checks passed, 11 of 11.
 The record was then rewritten from F5's build by
 `signoff run signoff/lhotse_sbuf.toml --record` (SIGNOFF PASS, 28 passed,
 record written and not compared; `runs/signoff_F5_record.log`), committed as
-`runs/signoff.csv` in commit a6287ef. No file that the build reads differs
-between commits 1cbd7f7 and a6287ef. Then `signoff run signoff/lhotse_sbuf.toml
+`runs/signoff.csv` in commit a6287ef. No file that the flow reads differs
+between commits 1cbd7f7 and a6287ef; a6287ef adds the record, which only the
+sign-off command's record check reads, the pictures and run records. Then `signoff run signoff/lhotse_sbuf.toml
 --release` ran on F5's build with its checkout at commit a6287ef (08:43 to
 08:58, 12 jobs): `SIGNOFF PASS`, 29 passed, record 21 of 21, nothing open
 (`runs/signoff_F5_release.log`; that file and the record run's log also hold
@@ -89,7 +90,7 @@ Still open, with figures from F5:
 ## Release 1.0
 
 - Commit: a6287ef. Its build is run F5's: one `make signoff` of commit
-  1cbd7f7 from a clean checkout (04:26 to 08:25), whose build inputs are the
+  1cbd7f7 from a clean checkout (04:26 to 08:25), whose flow inputs are the
   same files as a6287ef's (a6287ef adds only the record, the pictures and run
   records).
 - Verdict: `signoff run signoff/lhotse_sbuf.toml --release` on that build,
