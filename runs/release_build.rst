@@ -552,3 +552,15 @@ with its checkout at commit a6287ef (12 jobs, 08:43 to 08:58):
 ``runs/signoff_F5_release.log``. That build is release 1.0. The release
 report (``report.json``) was copied into the build's ``handoff/signoff/``
 and ``scripts/handoff_manifest.py`` run again (25 files).
+
+Trial t6 (after the release): the committed south-west tap, with a
+clock-gate buffer only, on F5's placed database (clock tree at 2 threads,
+global route at 4, stopped before detailed routing). Clock tree on
+placement estimates: 334.8 ps insertion, 83.0 ps skew at SS (over the
+80 ps target; F5's tree 84.1 ps at this stage ended at 74.3 ps once
+routed); 302 delay buffers. Global route: 576 hold endpoints, 415 hold
+buffers; 2 pins over the slew limit before the last design repair, none
+after; setup +6.5 ps at SS; hold -19.5 ps at FF on 16 endpoints, 2 of them
+``scan_en`` to scan-enable pins (not timed in sign-off) and 14 functional,
+the data pins of ``u_write_port_0/word1`` (worst -5.9 ps at ``word1[55]``).
+Those 14 would go to the routed-database repair; t6 was not routed.

@@ -85,7 +85,10 @@ Still open, with figures from F5:
    t5 on F5's placement: none over the limit, 436 hold buffers at global
    route against 2,345) is in the flow again from the commit after the
    release on, so the current flow differs from the released build's in
-   this tap; it has been judged at global route only, not routed.
+   this tap; it has been judged at global route only, not routed (trial t6
+   of the committed script: 415 hold buffers at global route, no slew pin
+   over the limit, but 14 functional hold endpoints of write port 0 at up
+   to -5.9 ps at FF left for the routed-database repair).
 
 ## Release 1.0
 
@@ -165,7 +168,9 @@ checks for the rest.
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
 b5b64fb (5 passed, 0 failed) in 6 minutes, reusing the placed database that
-the earlier run left in `build/`, so that run did not repeat the flow. From placement, run F1 took about 3 h 20 min:
+the earlier run left in `build/`, so that run did not repeat the flow.
+`.ci/run` passed in a clean clone of commit 0f4af9a with an empty `build/`
+and an empty `HOME` (08:58 to 09:22, 5 passed, 0 failed). From placement, run F1 took about 3 h 20 min:
 clock tree 8 min, global route 66 min (most of it in hold repair), detailed
 route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
 run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
