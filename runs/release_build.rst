@@ -564,3 +564,50 @@ after; setup +6.5 ps at SS; hold -19.5 ps at FF on 16 endpoints, 2 of them
 ``scan_en`` to scan-enable pins (not timed in sign-off) and 14 functional,
 the data pins of ``u_write_port_0/word1`` (worst -5.9 ps at ``word1[55]``).
 Those 14 would go to the routed-database repair; t6 was not routed.
+
+11. Why runs do not repeat (trials d1 to d4, f1, f2)
+====================================================
+
+Section 10 found that F4 and F5 built their clock trees in another order
+from placements with the same HPWL. The trials below, all on this machine
+from the databases that F4 and F5 left, find where the runs part and why.
+
+The tree builder keeps the nets that ``-clk_nets`` names in a set ordered
+by the nets' addresses in memory (``std::set<odb::dbNet*>`` in
+``TritonCTS::findClockRoots`` of OpenROAD's source) and builds one tree per
+net in that order, so the order of the ``CTS-0095`` lines is the order of
+the nets' addresses, not of their names or of the list given.
+
+- d1, d2 (two threads each, side by side) and d3 (the same, with address
+  space randomisation off, ``setarch -R``): the clock-tree stage of commit
+  ca99f7f from F5's placed database, in the scratch checkout
+  ``/work/trial``. All three read the ``CTS-0095`` lines in the same order,
+  and the same order as trial t6 (four threads) and as F5 itself (eight
+  threads, checkout ``/work/release7``). With one input database the order
+  repeats, whatever the thread count, the checkout or the randomisation.
+- d4: the same stage and checkout from F4's placed database. The order
+  differs from d1's. The two placed databases place every cell at the same
+  point (their DEF files differ only in the order of the instance pins
+  listed on the ``VDD`` and ``VSS`` nets, 536 lines), so that order alone,
+  carried into memory when the database is read, moves the tree builder's
+  order.
+- The synthesized database (``1_synth.odb``) of F4 and F5 is the same file.
+  Their first floorplan database has the same content (same DEF), and
+  the first difference in content is in the power grid stage: the grid's
+  shapes are written in another order (376 DEF lines, same shapes).
+- f1 and f2 (side by side, ``/work/trial``, variant ``f1`` and ``f2``):
+  floorplan to power grid from F5's synthesized database give the same
+  grid order, which is F4's. In a checkout at ``/work/trial777`` the same
+  steps gave F5's order with the variant named ``f1`` and F4's with the
+  variant named ``base``. The order thus follows the paths that the tools
+  are given (it changed with the checkout's folder and with the variant's
+  name), which shape the process's memory layout; it did not change with
+  the time, the process or the thread count. Run F6 (checkout ``/work/release8``, variant ``base``) has F5's
+  grid order and F5's placement but another pin order on the supply nets
+  after placement.
+
+Consequence: a run is expected to repeat only in a checkout at the same
+path and with the same variant name (not yet shown for a whole run); a clean run elsewhere is another draw of
+the same design, whose clock tree, hold buffers and routed figures differ.
+A confirmation run of a recorded build is therefore made in a clone at the
+same path as the recorded run.

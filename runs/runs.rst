@@ -67,6 +67,8 @@ followed.
    t5     F5's placement, south-west tap  global rt.   +5.2      n/a        -7.3      0         n/a   n/a     n/a         release_build.rst
    F5     commit 1cbd7f7, sign-off        final        +11.7     0          +3.0      n/a       0     51,352  7,168       release_build.rst
    t6     F5's placement, commit 0f4af9a  global rt.   +6.5      n/a        -19.5     0         n/a   n/a     n/a         release_build.rst
+   d1-4   F4/F5 placement, tree order     clock tree   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   f1-2   F5's synthesis, grid order      floorplan    n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
