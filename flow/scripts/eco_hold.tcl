@@ -82,6 +82,7 @@ proc eco_misses { } {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   utl::info FLW 814 "Misses: setup $setup, hold $hold, slew $slew, capacitance $cap endpoints or pins"
+  set ::eco_electrical_misses [expr { $slew + $cap }]
   return [expr { $setup + $hold + $slew + $cap }]
 }
 
@@ -148,10 +149,30 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design_helper
+# The design repair sizes nets on its own estimate (EST-0027: no estimated
+# parasitics, so wire load), not on the extracted parasitics that the misses
+# above count. On run F6 it buffered 10 nets that met their limits on the
+# extracted parasitics (slew and capacitance misses 0). It therefore runs
+# only where the extracted parasitics show a slew or capacitance miss.
+if { $::eco_electrical_misses > 0 } {
+  repair_design_helper
+} else {
+  utl::info FLW 823 "No slew or capacitance miss on the extracted parasitics: design repair left out"
+}
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS) \
-  -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+# Hold is repaired in the two modes that sign-off times, one after the
+# other: func with scan_en held at 0 (data inputs) and shift with it held at
+# 1 (scan inputs). With scan_en left free, as in the flow's constraints, the
+# repair also buffered the paths from scan_en to the scan-enable pins, which
+# no mode times (on run F6, three endpoints of write port 0 at up to
+# -17.5 ps at FF, against -0.4 ps, the worst that sign-off times).
+foreach { mode level } { func 0 shift 1 } {
+  set_case_analysis $level [get_ports scan_en]
+  utl::info FLW 824 "Hold repair in mode $mode (scan_en at $level)"
+  repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS) \
+    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
+  unset_case_analysis [get_ports scan_en]
+}
 eco_step "repair"
 
 # Only new and resized cells may move: the first attempt (run E1) let the
