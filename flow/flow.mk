@@ -11,6 +11,7 @@ FLOW_CORES   ?= 8
 
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/lhotse_sbuf/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/lhotse_sbuf/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/lhotse_sbuf/$(FLOW_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -93,20 +94,38 @@ route-from-grt:
 eco: route
 	$(MAKE) -f $(FLOW_DIR)/flow.mk eco-from-route
 
-# The stage has ECO_TIMEOUT minutes. If it fails or runs out of time, the
-# routed database is restored with the threshold swaps of the stage's first
-# step (5_route_swapped.odb), or as detailed routing left it if the stage
-# ended before them; the failure is logged, and the misses go to sign-off.
+# The stage has ECO_TIMEOUT minutes an attempt. If its detailed route stops
+# with DRT-1231 (a pin without an access point, on a cell that the repair
+# did not touch: run F6, trials e13 to e16), the cells named are written to
+# eco_reroute.txt, and the stage runs again with every signal net of those
+# cells routed again as well (flow/scripts/eco_hold.tcl), up to
+# ECO_ATTEMPTS times. If it still fails or runs out of time, the routed
+# database is restored with the threshold swaps of the stage's first step
+# (5_route_swapped.odb), or as detailed routing left it if the stage ended
+# before them; the failure is logged, and the misses go to sign-off.
 ECO_TIMEOUT ?= 60
+ECO_ATTEMPTS ?= 3
 
 eco-from-route:
-	timeout $(ECO_TIMEOUT)m $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc \
-	|| { if [ -e $(FLOW_RESULTS)/5_route_swapped.odb ]; then kept=swapped; else kept=pre_eco; fi; \
-	     echo "ECO stage failed or timed out after $(ECO_TIMEOUT) min: routed database kept (5_route_$$kept)" \
-	       | tee $(FLOW_REPORTS)/eco_failed.txt; \
-	     cp $(FLOW_RESULTS)/5_route_$$kept.odb $(FLOW_RESULTS)/5_route.odb; \
-	     cp $(FLOW_RESULTS)/5_route_$$kept.sdc $(FLOW_RESULTS)/5_route.sdc; }
+	rm -f $(FLOW_RESULTS)/eco_reroute.txt $(FLOW_REPORTS)/eco_failed.txt
+	status=1; \
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  if timeout $(ECO_TIMEOUT)m $(ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl \
+	       RUN_LOG_NAME_STEM=5_4_eco ECO_SDC_FILE=$(FLOW_DIR)/constraints/lhotse_sbuf.sdc \
+	       ECO_REROUTE_FILE=$(FLOW_RESULTS)/eco_reroute.txt; then status=0; break; fi; \
+	  cp $(FLOW_LOGS)/5_4_eco.log $(FLOW_LOGS)/5_4_eco_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/5_4_eco.log); \
+	  if [ -z "$$pins" ]; then break; fi; \
+	  for pin in $$pins; do echo "$${pin%/*}" >> $(FLOW_RESULTS)/eco_reroute.txt; done; \
+	  echo "ECO attempt $$attempt stopped with DRT-1231 on: $$pins"; \
+	done; \
+	if [ $$status != 0 ]; then \
+	  if [ -e $(FLOW_RESULTS)/5_route_swapped.odb ]; then kept=swapped; else kept=pre_eco; fi; \
+	  echo "ECO stage failed or timed out: routed database kept (5_route_$$kept)" \
+	    | tee $(FLOW_REPORTS)/eco_failed.txt; \
+	  cp $(FLOW_RESULTS)/5_route_$$kept.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp $(FLOW_RESULTS)/5_route_$$kept.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
 	test -e $(FLOW_RESULTS)/5_route.odb
 	-$(MAKE) -f $(FLOW_DIR)/flow.mk hold-report
 

@@ -226,13 +226,37 @@ foreach net [$block getNets] {
     incr repinned
   }
 }
+# Cells named by an earlier attempt's DRT-1231 (flow.mk: eco-from-route)
+# have every signal net routed again. On run F6 the detailed route stopped at
+# once on u_write_port_0/entry_data[0][937] SE, a cell that the repair had
+# not touched, in every attempt that kept its wires (trials e13 to e15);
+# with its four nets routed again it passed (trial e16).
+set rerouted 0
+if { [env_var_exists_and_non_empty ECO_REROUTE_FILE] && [file exists $::env(ECO_REROUTE_FILE)] } {
+  set channel [open $::env(ECO_REROUTE_FILE)]
+  foreach name [lsort -unique [split [string trim [read $channel]] "\n"]] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 825 "Cell $name of an earlier DRT-1231 is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr rerouted
+      }
+    }
+    utl::info FLW 826 "Nets of $name routed again after an earlier DRT-1231"
+  }
+  close $channel
+}
 foreach {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 992 "Instances added, resized or moved: $changed, removed: $removed; nets to route again: [dict size $touched] ($repinned by changed pins only)"
+utl::info FLW 992 "Instances added, resized or moved: $changed, removed: $removed; nets to route again: [dict size $touched] ($repinned by changed pins only, $rerouted after an earlier DRT-1231)"
 
 # A larger change belongs before detailed routing, so the routed database is
 # then kept as it was and the misses go to sign-off.
