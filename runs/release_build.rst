@@ -611,3 +611,105 @@ path and with the same variant name (not yet shown for a whole run); a clean run
 the same design, whose clock tree, hold buffers and routed figures differ.
 A confirmation run of a recorded build is therefore made in a clone at the
 same path as the recorded run.
+
+12. Run F6: ``make signoff`` of commit ca99f7f
+==============================================
+
+Run F6 is one ``make signoff`` in a clean clone of commit ca99f7f (the
+south-west clock tap of section 10 in the flow) at ``/work/release8`` with
+an empty ``build/`` (stages at 8 threads, detailed routing and the
+routed-database repair at 14, ``signoff run`` at 8 jobs), from 10:32 to
+13:25 (2 h 53 min). Its output is ``runs/signoff_F6.log``.
+
+.. table:: Stages of F6
+
+   =====================  =========  ===========================================
+   Stage                  Ended      Figures (the flow's own, then sign-off's)
+   =====================  =========  ===========================================
+   Synthesis to place     10:55      42,366 cells, 7,127 flip-flops; F5's
+                                     placement (same cell positions)
+   Clock tree             11:05      302 delay buffers; 3,471 hold buffers;
+                                     334.8 ps and 83.0 ps at SS (estimate;
+                                     the 80 ps target is judged once routed)
+   Global route           11:23      576 hold endpoints, 415 hold buffers;
+                                     2 slew pins over before the last design
+                                     repair, none after; setup +6.5 ps SS,
+                                     hold -19.5 ps FF (the same figures as
+                                     trial t6)
+   Detailed route         12:32      15,817 violations after pass 0, then
+                                     2,457, 1,592, ..., 7, 0; 4,584 s,
+                                     24.3 GB peak at 14 threads
+   Repair on the routed   12:42      routed: setup -23.4 ps SS, hold -19.9 ps
+   database                          FF; threshold swaps: 84 kept, setup
+                                     +10.4 ps, hold -17.0 ps FF (flow's
+                                     constraints, scan_en free); buffer
+                                     repair: 40 hold and 9 slew buffers, 98
+                                     nets; detailed route stopped at once
+                                     with DRT-1231 on
+                                     ``u_write_port_0/entry_data[0][937]``
+                                     SE; the stage fell back to the
+                                     database with its threshold swaps
+   Final, views, checks   13:25      ``SIGNOFF FAIL`` (slack, record)
+   =====================  =========  ===========================================
+
+Sign-off on F6: 27 checks passed; failed: slack and record.
+
+- slack: hold at FF in ``func`` and ``shift`` -0.4 ps on one endpoint,
+  ``wr0_data[55]`` to ``u_write_port_0/word1[55]`` D (1 of 15,169
+  endpoints); setup +10.4 ps at SS, +246.9 at TT, +323.2 at FF; hold
+  +19.0 ps at SS and +19.1 at TT.
+- record: cell area 6,981.7 um2 against F5's recorded 7,168.3 (2.6%, the
+  check allows 2%); wire length 474,594 um (F5 480,242, -1.2%).
+
+Every other check passed: electrical 13 of 13, clock slew 32.8 ps at TT,
+clock skew 75.5 ps, port skew 49.6 ps, clock arrival 284.8, 228.7 and
+199.2 ps at SS, TT and FF, static IR drop 0.637% (4.46 mV), power 55.8 mW
+(SRAMs 38.8 mW), 0 router violations and 0 judged DRC markers, 48,948
+placed cells, 51.6% utilisation. Project checks 11 of 11: scan shift,
+scan timing, four-state simulation, SLVT 3.32%, floorplan, clock tree
+319.2 ps and 78.4 ps at SS on extracted parasitics, column DRC, Liberty
+views within 0.3 ps at SS (and within 5 ps at TT and FF), the depth test.
+Hold buffers (``scripts/hold_buffer_report.tcl``): 3,471 after the tree,
+3,894 after global route and in the final database (469 on scan inputs,
+3,377 functional, 48 at SRAM inputs); F5 had 6,168.
+
+Where the hold buffers are. On F6's global-route database, the functional
+hold buffers group by the register input they protect (first buffer of
+each chain counted): ``u_write_port_1/word3`` D 408, ``u_write_port_0/
+entry_data`` D 286, ``u_write_port_0/word3`` D 205, ``u_write_port_1/
+entry_data`` D 195, ``u_write_port_0/word0`` D 123, the read ports'
+``third`` D 70 to 90 each, ``u_config/buffer_data`` D 72. The ``word``
+registers capture ``wr*_data`` straight from the pins. Port budgets count
+from the mean clock arrival at the registers with a minimum input delay of
+0 (specification, Section 10), so every input register clocked later than
+that mean needs the difference plus the 8 ps hold uncertainty and its hold
+time on its input path. At FF on placement estimates the reference
+register reads 196.1 ps and the write ports' ``word`` registers 202 to
+232 ps (means per register group), their ``entry_data`` registers 226 ps.
+Most of the remaining hold buffers are thus set by where the input
+registers sit in the tree, against a port skew limit of 58.8 ps (F6: 49.6).
+Not changed yet.
+
+The routed-database repair's DRT-1231 (trials e13 to e16, on F6's routed
+database, 7 threads; e16 at 14):
+
+- e13: the design repair left out where the extracted parasitics show no
+  slew or capacitance miss (it had buffered 10 nets on its own wire-load
+  estimate, EST-0027): 40 hold buffers, 80 nets; the route stopped at once
+  with DRT-1231 on the same pin.
+- e14: also hold repaired in the two sign-off modes (scan_en at 0, then 1),
+  so that the three scan_en to scan-enable endpoints, which no mode times,
+  take no buffers: 39 hold buffers, 78 nets (none in the shift mode); the
+  same DRT-1231. The pin's cell was not changed and none of its nets was
+  routed again.
+- e15: as e14, with one site of padding on each side of every new cell in
+  the legalisation: the same DRT-1231. The padding was not kept.
+- e13's and e14's changes are in commit 89b7cc8: they remove edits that
+  sign-off does not ask for, but do not cure the stop.
+
+Trial h1 (F5's placed database, commit ca99f7f, clock tree and global route
+at 2 threads, the flow's hold margin 5 ps in place of 15): 1,802 hold
+buffers after the tree (F6: 3,471), but global route started from -40.9 ps
+of hold and -102 ps of setup (F6: -1.0 and -72.2), and the incremental
+route after the global-route design repair ended with GRT-0116
+(congestion). Not pursued.

@@ -69,6 +69,9 @@ followed.
    t6     F5's placement, commit 0f4af9a  global rt.   +6.5      n/a        -19.5     0         n/a   n/a     n/a         release_build.rst
    d1-4   F4/F5 placement, tree order     clock tree   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    f1-2   F5's synthesis, grid order      floorplan    n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   h1     F5's placement, hold margin 5   global rt.   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   F6     commit ca99f7f, sign-off        final        +10.4     0          -0.4      n/a       0     48,948  6,982       release_build.rst
+   e13-6  F6, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

@@ -67,28 +67,55 @@ What closed the items open after F4:
    F4's database in 20 minutes (run E12), and on F5 in 23 minutes (37
    cells, 73 nets), taking hold from -2.2 ps to +3.0 ps at FF.
 
-Still open, with figures from F5:
+After the release, run F6 is one `make signoff` in a clean clone of commit
+ca99f7f, the flow of the release with the south-west clock tap, from 10:32
+to 13:25 on 2026-12-23 (2 h 53 min, same threads). Its verdict is
+`SIGNOFF FAIL`: 27 checks passed, and two failed (`runs/signoff_F6.log`):
 
-1. Runs do not repeat from the clock tree on. F5 and F4 had the same
-   synthesis and placement (same HPWL) and gave the tree builder the same
-   nets, but the tree builder built their trees in another order, and the
-   trees, hold buffers and timing differ (runs/release_build.rst, section
-   10). A clean `make signoff` is therefore a new draw of the tree, and
-   its figures can move by more than the record check's 2% (F5's cell area
-   did). The cause inside the tree builder was not found.
-2. Hold buffers: 6,168 in the final database (531 on scan inputs, 5,349
-   functional, 288 at SRAM inputs; F4: 4,313), not the few hundred that a
-   balanced tree with chains in leaf order should need.
-3. Clock gates far from their tap: on F5's global route three clock-gate
-   pins on the first channel's tap net read 326 ps at SS (limit 320 ps);
-   once routed they met the limit. A south-west tap for those gates (trial
-   t5 on F5's placement: none over the limit, 436 hold buffers at global
-   route against 2,345) is in the flow again from the commit after the
-   release on, so the current flow differs from the released build's in
-   this tap; it has been judged at global route only, not routed (trial t6
-   of the committed script: 415 hold buffers at global route, no slew pin
-   over the limit, but 14 functional hold endpoints of write port 0 at up
-   to -5.9 ps at FF left for the routed-database repair).
+- slack: hold at FF -0.4 ps on one endpoint, `wr0_data[55]` to
+  `u_write_port_0/word1[55]` D (1 of 15,169), in `func` and `shift`. The
+  routed-database repair had found it, but its detailed route stopped at
+  once with DRT-1231 (a pin without an access point) on
+  `u_write_port_0/entry_data[0][937]` SE, a cell that the repair had not
+  touched, and the stage fell back to the database with its threshold
+  swaps alone.
+- record: cell area 6,981.7 um2 against F5's recorded 7,168.3 um2 (2.6%,
+  limit 2%), since the tap took 2,274 hold buffers away.
+
+Every other target was met in F6: setup +10.4 ps at SS, clock slew 32.8 ps
+at TT, skew 75.5 ps, port skew 49.6 ps, clock tree 319.2 ps and 78.4 ps at
+SS on extracted parasitics, no data pin over the slew limit, IR drop
+0.637%, 0 router and 0 judged DRC violations, Liberty views within 0.3 ps,
+project checks 11 of 11. Hold buffers: 3,894 (469 on scan inputs, 3,377
+functional, 48 at SRAM inputs), against F5's 6,168.
+
+Since F6 (commits 89b7cc8 and 2419e20), the routed-database repair repairs
+hold in the two modes that sign-off times, runs its design repair only
+where the extracted parasitics show a miss, and runs its detailed route
+again with every net of a cell that DRT-1231 names routed again (trial
+e16 on F6's routed database: 0 violations in 940 s, where trials e13 to
+e15 stopped at once). That stage is being run on F6's routed database at
+the time of writing (run F6e, `runs/release_build.rst` section 12); it is
+not yet part of a clean `make signoff`.
+
+Still open:
+
+1. A clean `make signoff` that gives `SIGNOFF PASS`. Two clean runs have
+   failed on the record check alone or with one more item (F5: record;
+   F6: record and a 0.4 ps hold miss).
+2. Runs repeat only in a checkout at the same path (cause found, section
+   11 of `runs/release_build.rst`): the tree builder orders its nets by
+   their addresses in memory, and the database's internal order, which
+   sets them, followed the paths given to the tools (the checkout's folder
+   and the variant's name) from the power grid stage on; at one path the
+   stages repeated in every trial. A confirmation run of a recorded build
+   is therefore made in a clone at the recorded run's path. A whole run
+   repeated at one path has not been shown yet.
+3. Hold buffers: 3,894 in F6, not a few hundred. Most protect registers that capture the write and
+   read ports' inputs: port budgets count from the mean clock arrival with
+   a minimum input delay of 0, and those registers are clocked up to 36 ps
+   after that mean at FF (section 12). Placing them earlier in the tree is
+   bounded by the 58.8 ps port skew limit (F6: 49.6 ps). Not changed yet.
 
 ## Release 1.0
 
@@ -109,11 +136,9 @@ Still open, with figures from F5:
   chains of 445 or 446 flops), the sign-off reports (the release run's
   `report.json` and the project checks' logs) and `MANIFEST.txt`
   (25 files). The integration notes are `doc/integration.rst`.
-- Open: a clean `make signoff` of the release commit in one call (runs do
-  not repeat from the clock tree on, so its figures will differ); hold
-  buffers (6,168, not hundreds); the south-west clock tap, judged at global
-  route only, which is in the flow again after the release commit; the items in
-  `runs/release_build.rst` section 10.
+- Open: a clean `make signoff` of the release commit in one call; hold
+  buffers (6,168 in the release build, 3,894 in run F6 of the later flow);
+  the items of the status section above.
 
 ## Targets and results
 
@@ -161,9 +186,9 @@ checks for the rest.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts route final` | Clock tree, routing and the final database and GDS |
-| `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then buffers with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires (run F5: 37 cells, 73 nets, 23 min) |
+| `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in the `func` and `shift` modes with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
