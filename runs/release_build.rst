@@ -704,8 +704,19 @@ database, 7 threads; e16 at 14):
   routed again.
 - e15: as e14, with one site of padding on each side of every new cell in
   the legalisation: the same DRT-1231. The padding was not kept.
+- e16 (14 threads): as e14, with the four signal nets of
+  ``u_write_port_0/entry_data[0][937]`` (Q, D, SE, SI) routed again too,
+  82 nets: the detailed route passed (63 violations after its first pass,
+  then 3, 0) in 940 s, 23.7 GB peak. After it, on the flow's constraints
+  (``scan_en`` free): setup +10.3 ps at SS, hold +9.1 ps at SS and -16.8 ps
+  at FF, the latter on the ``scan_en`` to scan-enable paths that no
+  sign-off mode times.
 - e13's and e14's changes are in commit 89b7cc8: they remove edits that
-  sign-off does not ask for, but do not cure the stop.
+  sign-off does not ask for, but do not cure the stop. Commit 2419e20 makes
+  e16's remedy a part of the stage: when the detailed route stops with
+  DRT-1231, the cells named are written to ``eco_reroute.txt`` and the
+  stage runs again from the routed database with their nets routed again,
+  up to three attempts.
 
 Trial h1 (F5's placed database, commit ca99f7f, clock tree and global route
 at 2 threads, the flow's hold margin 5 ps in place of 15): 1,802 hold
