@@ -724,3 +724,32 @@ buffers after the tree (F6: 3,471), but global route started from -40.9 ps
 of hold and -102 ps of setup (F6: -1.0 and -72.2), and the incremental
 route after the global-route design repair ended with GRT-0116
 (congestion). Not pursued.
+
+Run F6e: F6's routed database through the routed-database repair of
+commit 2419e20, in F6's checkout updated to that commit, then the final
+stage, the views, ``signoff run`` and the project checks, as ``make
+signoff`` runs them after routing (15:10 to 16:26; 14 threads for the
+repair's route, 8 otherwise, ``signoff run`` at 8 jobs). Its output is
+``runs/signoff_F6e.log``.
+
+- Repair, attempt 1: 84 threshold swaps kept (setup +10.4 ps at SS), 39
+  hold buffers in ``func`` (none in ``shift``), 78 nets; the detailed
+  route stopped at once with DRT-1231 on
+  ``u_write_port_0/entry_data[0][937]`` SE.
+- Attempt 2: the same, with that cell's four nets routed again (82 nets);
+  detailed route 50, 7, 2, 0 violations, 978 s, 24.0 GB peak. After it,
+  on the flow's constraints: setup +10.3 ps at SS, hold +9.1 ps at SS.
+- Sign-off: ``SIGNOFF FAIL`` on the record check alone, 28 passed: cell
+  area 6,985.7 um2 against F5's recorded 7,168.3 (2.5%, limit 2%). Setup
+  +10.3 ps at SS, +246.9 at TT, +323.0 at FF (``func``), +5,286.7 ps at SS
+  (``shift``); hold +18.1 ps at SS, +19.1 at TT, +7.7 at FF; electrical 13
+  of 13; clock slew 32.8 ps at TT, skew 75.3 ps, port skew 49.5 ps; clock
+  arrival 284.8, 228.8 and 199.2 ps at SS, TT and FF; IR drop 0.637%
+  (4.46 mV); power 55.8 mW (SRAMs 38.8 mW); wire length 474,603 um; 0
+  router violations, 0 judged DRC markers; 48,987 placed cells, 51.7%
+  utilisation. Project checks 11 of 11 (clock tree 319.0 ps and 78.1 ps at
+  SS, extracted). Hold buffers in the final database: 3,933 (469 on scan
+  inputs, 3,416 functional, 48 at SRAM inputs).
+
+F6e is not a clean ``make signoff``: its stages up to detailed routing ran
+with commit ca99f7f, whose routed-database repair was the older one.

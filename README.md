@@ -94,9 +94,13 @@ hold in the two modes that sign-off times, runs its design repair only
 where the extracted parasitics show a miss, and runs its detailed route
 again with every net of a cell that DRT-1231 names routed again (trial
 e16 on F6's routed database: 0 violations in 940 s, where trials e13 to
-e15 stopped at once). That stage is being run on F6's routed database at
-the time of writing (run F6e, `runs/release_build.rst` section 12); it is
-not yet part of a clean `make signoff`.
+e15 stopped at once). Run F6e took F6's routed database through that stage
+(its second attempt routed clean, 39 hold buffers), the final stage, the
+views and sign-off: `SIGNOFF FAIL` on the record check alone (cell area
+6,985.7 um2, 2.5% under F5's record), 28 passed, with setup +10.3 ps at SS
+and hold +7.7 ps at FF (`runs/signoff_F6e.log`, `runs/release_build.rst`
+section 12). F6e is not a clean `make signoff`: its stages up to routing
+ran with the older repair stage of commit ca99f7f.
 
 Still open:
 
