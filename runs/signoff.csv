@@ -5,16 +5,16 @@ lhotse_sbuf,bench_read_latency_cycles,6
 lhotse_sbuf,bench_rebuild_sets_exercised,16
 lhotse_sbuf,bench_stream_read_words_per_cycle,1.562
 lhotse_sbuf,bench_stream_write_stall_cycles,0
-lhotse_sbuf,cell_area_um2,7168.26
+lhotse_sbuf,cell_area_um2,6985.72
 lhotse_sbuf,core_area_um2,30101.3
 lhotse_sbuf,die_area_um2,30485
 lhotse_sbuf,excepted_endpoints,4
 lhotse_sbuf,exceptions,6
-lhotse_sbuf,hold_slack_ns,0.002985
+lhotse_sbuf,hold_slack_ns,0.007718
 lhotse_sbuf,max_delays_ns,11.176
 lhotse_sbuf,period_ns,1.176
-lhotse_sbuf,power_mw,56.3603
-lhotse_sbuf,setup_slack_ns,0.011688
+lhotse_sbuf,power_mw,55.7834
+lhotse_sbuf,setup_slack_ns,0.010339
 lhotse_sbuf,synth_cells,42366
 lhotse_sbuf,timed_endpoints,31648
-lhotse_sbuf,wire_length_um,480242
+lhotse_sbuf,wire_length_um,474603

@@ -11,14 +11,16 @@ cycles. The switch places 64 copies in two abutted columns.
 
 ![Routed macro, cells coloured by unit](runs/layout_final.png)
 
-The picture shows the routed macro of run F5 (commit 1cbd7f7): write ports
+The picture shows the routed macro of run F6e (F6's routed database of
+commit ca99f7f with the routed-database repair of commit 2419e20): write ports
 and encoder on the west, configuration in brown, the rebuild array along the
 north band and in the channels, bank registers at the channels, the scheduler
 and the read ports on the east. The six SRAMs (hatched) stand flush south as
 three facing pairs. The reserved M7 stripes are hatched grey and the signal
 pins red. It is made by `make picture PICTURE_STAGE=6_final`. The static IR
 drop maps of the same run, made by `make ir-picture`, are
-`runs/ir_VDD.png` and `runs/ir_VSS.png`.
+`runs/ir_VDD.png` and `runs/ir_VSS.png`. Release 1.0's pictures, of run F5,
+are in the history of commit a6287ef.
 
 ## Status
 
