@@ -753,3 +753,17 @@ repair's route, 8 otherwise, ``signoff run`` at 8 jobs). Its output is
 
 F6e is not a clean ``make signoff``: its stages up to detailed routing ran
 with commit ca99f7f, whose routed-database repair was the older one.
+
+Release 1.1. ``signoff run signoff/lhotse_sbuf.toml --record`` ran on F6e's
+build (checkout at commit 76e525c, whose flow files are those of 2419e20;
+12 jobs, 16:35 to 16:47): ``SIGNOFF PASS``, 28 passed, the record written
+and not compared (``runs/signoff_F6e_record.log``); the record was committed
+as written, with the layout and IR pictures of F6e, in commit e13d67d.
+Then ``signoff run signoff/lhotse_sbuf.toml --release`` ran on the same
+build with its checkout at e13d67d (12 jobs, 16:50 to 17:05):
+``SIGNOFF PASS``, 29 passed, record 21 of 21, nothing open
+(``runs/signoff_F6e_release.log``). Its ``report.json`` was copied into
+the build's ``handoff/signoff/`` and ``scripts/handoff_manifest.py`` run
+again (25 files). No clean ``make signoff`` of e13d67d has been run; it is
+to be made in a clone at ``/work/release8``, F6's path, so that its stages
+repeat F6's (section 11).
