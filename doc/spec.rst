@@ -493,7 +493,8 @@ cts_repair.tcl):
    add what the first estimate missed.
 6. The scan chains are restitched in the order of the tree, the SDC is read
    again, so that the port budgets count from the tuned tree's mean arrival,
-   and setup and hold are repaired at SS and FF.
+   setup is repaired, the inputs get their hold delay cells (Section 10.6),
+   and hold is repaired at SS and FF.
 
 The runs that led to this order are recorded with the run table.
 
@@ -561,6 +562,15 @@ The sign-off constraints count every budget from the mean clock arrival at the
 block's registers (flow/constraints/lhotse_sbuf.sdc). That gives the insertion
 delay back when the top level balances its tree to the block's, so the figures
 above are the stricter case.
+
+The minimum input delay is 0 ps, so an input may change at the mean clock
+arrival. The registers that capture the inputs are clocked up to about 36 ps
+after that mean at FF, and their inputs need that skew, the 8 ps hold
+uncertainty and the hold time in delay. Each input that misses hold gets a
+chain of up to four ``HB4xp67`` delay cells between the pin and its port buffer
+(about 35 to 50 ps each at FF and 70 to 100 ps at SS), which delays every load
+of the input at once. A stage is kept only while the input's worst setup path
+keeps 50 ps of slack, which the room at the inputs in the table above allows.
 
 11. RTL freeze
 ==============

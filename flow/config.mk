@@ -157,6 +157,13 @@ export HOLD_PATCH_SETUP_ROOM  = 50
 export HOLD_PATCH_PASSES      = 6
 export HOLD_PATCH_BUFFER      = BUFx2_ASAP7_75t_R
 
+# Inputs that miss hold get up to four delay cells between the pin and its
+# port buffer (flow/scripts/port_hold.tcl), about 35 to 50 ps each at FF and
+# 70 to 100 ps at SS. The platform's *xp* pattern keeps the HB cells from the
+# repairs; insert_buffer places the one named here.
+export PORT_HOLD_CELL         = HB4xp67_ASAP7_75t_R
+export PORT_HOLD_MAX_STAGES   = 4
+
 # On run F3 two paths from scan_in ports to the first register of their chain
 # read +10.2 ps of hold at FF after the repair at global route and -9.9 ps in
 # sign-off (scan_in[15] to u_read_port_2/direct_e4[3] SI, through a BUFx16f on

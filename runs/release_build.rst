@@ -767,3 +767,62 @@ the build's ``handoff/signoff/`` and ``scripts/handoff_manifest.py`` run
 again (25 files). No clean ``make signoff`` of e13d67d has been run; it is
 to be made in a clone at ``/work/release8``, F6's path, so that its stages
 repeat F6's (section 11).
+
+13. Trial p1: hold delay at the input pins
+==========================================
+
+Section 12 read the hold buffers by the register input that each chain
+protects. Read by the cell that drives the head of each chain (F6e's final
+database, 3,933 hold buffers in 3,166 chains), they part as follows: 393
+chains (989 buffers) hang on a port net ahead of its port buffer and 357
+(446 buffers) behind a port buffer, so 1,435 buffers delay inputs. The other
+2,498 sit on paths that start at registers or logic inside the block, 1,899
+of them in the two write ports (the ``word`` and ``entry_data`` registers to
+the ``entry_data`` inputs and their multiplexers, and scan hops between
+them). Section 12 overstated the share of the input registers.
+
+The repair pads one load at a time, so an input that reaches eight
+registers got up to eight chains. Trial p1 (F6's placed database, checkout
+``/work/trial``, clock tree and global route at 6 and 4 threads) puts a
+chain of ``HB4xp67`` delay cells between each such pin and its port buffer
+before the hold repair after the tree (``flow/scripts/port_hold.tcl``): a
+stage is added while the worst hold slack from the pin is under the 15 ps
+margin, up to four, and taken out again if the worst setup slack from the
+pin falls under 50 ps. The tool's lines:
+
+.. code-block:: text
+
+   [INFO FLW-0830] Input hold delay: 414 HB4xp67_ASAP7_75t_R cells on 367 inputs, 14 inputs stopped by setup
+   [INFO RSZ-0046] Found 2009 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2326 hold buffers.
+
+The next table compares it with F6 (``scripts/hold_buffer_report.tcl``, and
+the flow's own slacks after the global-route repair).
+
+.. table:: Trial p1 against F6
+
+   ==========================================  =========  =========
+   Figure                                      F6         p1
+   ==========================================  =========  =========
+   Hold endpoints found after the tree         3,099      2,009
+   Hold buffers after the tree                 3,471      2,340
+   Input delay cells after the tree            0          414
+   Hold endpoints found at global route        576        584
+   Hold buffers and cells after global route   3,894      3,249
+   of them at input pins                       0          414
+   on scan inputs                              469        481
+   functional                                  3,377      2,304
+   at SRAM inputs                              48         50
+   Setup at SS after global-route repair       +6.5 ps    +33.1 ps
+   Hold at FF after global-route repair        -19.5 ps   -5.3 ps
+   Slew pins over before the last repair       2          51
+   Slew pins over after it                     0          0
+   Global-route overflow                       0          0
+   ==========================================  =========  =========
+
+The input part of the hold cells fell from 1,176 buffers to 414 delay cells
+and 45 buffers after the tree. The internal part is unchanged: it is set by
+the skew between the write ports' gated branches (a gated tree spreads by 30
+to 60 ps, and the branches are balanced by their centres), which this trial
+does not touch. The change went into the flow in the commit that follows
+this record; it has not been routed yet.

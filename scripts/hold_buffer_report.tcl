@@ -4,8 +4,9 @@
 
 # Usage: ODB=<database> openroad -no_init -no_splash -exit scripts/hold_buffer_report.tcl
 # Hold buffers are the cells named hold* or holdpatch_* by repair_timing
-# and hold_patch.tcl. Each is followed through buffers to the first other
-# pin it reaches, which gives its class.
+# and hold_patch.tcl, and porthold_* by port_hold.tcl (class input_pin). Each
+# other one is followed through buffers to the first other pin it reaches,
+# which gives its class.
 if { ![info exists ::env(ODB)] || ![file exists $::env(ODB)] } {
   puts "FAIL hold_buffer_report: database not given or not found"
   exit 1
@@ -14,7 +15,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 proc hold_name { inst } {
-  return [regexp {(^|/)hold(patch_)?[0-9]+$} [string map {\\ {}} [$inst getName]]]
+  return [regexp {(^|/)(hold(patch_)?|porthold_)[0-9]+$} [string map {\\ {}} [$inst getName]]]
 }
 
 # Pins reached through buffers
@@ -45,13 +46,17 @@ proc reached { inst depth } {
   return $found
 }
 
-set counts [dict create scan_input 0 functional 0 sram_input 0 output_port 0 none 0]
+set counts [dict create input_pin 0 scan_input 0 functional 0 sram_input 0 output_port 0 none 0]
 set total 0
 foreach inst [$block getInsts] {
   if { ![hold_name $inst] } {
     continue
   }
   incr total
+  if { [string match porthold_* [$inst getName]] } {
+    dict incr counts input_pin
+    continue
+  }
   set class none
   foreach pin [reached $inst 0] {
     if { $pin eq "port" } {

@@ -68,8 +68,15 @@ report_tns -max -digits 1
 # inputs need 50 ps of hold at every corner, which the Liberty view carries.
 # The hold repair gets a raised buffer limit and an iteration bound (which
 # it ran past on run C2), and the endpoints that it leaves get a delay
-# buffer each by hold_patch.tcl.
+# buffer each by hold_patch.tcl. The inputs get their delay at the pins
+# first (port_hold.tcl), one chain for all loads of each input.
 repair_timing_helper -setup
+source [file join [file dirname [info script]] port_hold.tcl]
+port_hold::run $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(PORT_HOLD_CELL) \
+  $::env(PORT_HOLD_MAX_STAGES)
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper -hold -max_iterations $::env(CTS_HOLD_MAX_ITERATIONS) -max_buffer_percent 30
 source [file join [file dirname [info script]] hold_patch.tcl]
 hold_patch::run $::env(HOLD_SLACK_MARGIN) $::env(HOLD_PATCH_SETUP_ROOM) $::env(HOLD_PATCH_PASSES) \
