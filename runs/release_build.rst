@@ -821,8 +821,30 @@ the flow's own slacks after the global-route repair).
    ==========================================  =========  =========
 
 The input part of the hold cells fell from 1,176 buffers to 414 delay cells
-and 45 buffers after the tree. The internal part is unchanged: it is set by
-the skew between the write ports' gated branches (a gated tree spreads by 30
-to 60 ps, and the branches are balanced by their centres), which this trial
-does not touch. The change went into the flow in the commit that follows
+and 45 buffers after the tree. The internal part is unchanged. On F6's
+database after the tree (FF, placement parasitics), the chains that start
+at a register mostly run from the write ports' ``word`` registers to
+``entry_data``, and the capturing register is clocked later than the
+launching one, as the next table shows. A scan hop with no skew also takes a
+buffer where its slack lies under the flow's 15 ps margin.
+
+.. table:: Clock skew on register-to-register hold chains of F6 after the tree
+
+   ========================================  ======  ====================
+   Launch to capture                         Chains  Skew at FF (ps)
+   ========================================  ======  ====================
+   port 0 ``word2`` to ``entry_data`` D      115     25.1 (17.2 to 40.5)
+   port 0 ``word3`` to ``entry_data`` D      111     30.5 (23.8 to 38.8)
+   port 0 ``word1`` to ``entry_data`` D      106     11.0 (2.3 to 24.3)
+   port 1 ``word1`` to ``word3`` to
+   ``entry_data`` D                          256     15.6 to 17.0 (mean)
+   ``entry_data`` scan hops, both ports      117     0.2 to 0.3
+   ``entry_data`` to ``entry_data`` D        54      6.2 (0.1 to 34.1)
+   ========================================  ======  ====================
+
+The ``entry_data`` branches below their clock gates are deeper than the
+``word`` branches. Clocking the ``word`` registers later would move port
+registers away from the mean arrival against the 58.8 ps port skew limit
+(F6e: 49.5 ps), so this is left for a change of the write ports' gated
+trees. The change went into the flow in the commit that follows
 this record; it has not been routed yet.
