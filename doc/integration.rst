@@ -213,15 +213,17 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate. On run F6e (release 1.1, signed off on its build at
-commit e13d67d; F6's routed database of commit ca99f7f with the
-routed-database repair of commit 2419e20) the tree meets both targets of
-Section 4 (319.0 ps of insertion and 78.1 ps of skew at SS, over all 7,133
+there as an estimate. On run F7 (release 1.2, one ``make signoff`` of
+commit 4e9443e from a clean checkout) the tree meets both targets of
+Section 4 (319.6 ps of insertion and 78.5 ps of skew at SS, over all 7,133
 register and SRAM clock pins, scripts/clock_tree_report.tcl on extracted
 parasitics). The sign-off command reads the mean clock arrival at the
-registers as 284.8 ps at SS, 228.8 ps at TT and 199.2 ps at FF; these are
+registers as 284.4 ps at SS, 228.4 ps at TT and 198.9 ps at FF; these are
 the latencies that a top level balances its neighbours to. The Liberty
-views of F6e match the routed macro within 0.3 ps at all three corners.
+views of F7 match the routed macro within 0.3 ps at all three corners. The
+macro's own worst hold slack is +7.7 ps at FF, which is the margin left for
+the difference between the views and flat timing at the top.
+Release 1.1 (run F6e, commit e13d67d) read 284.8, 228.8 and 199.2 ps.
 Release 1.0 (run F5, commit a6287ef) read 311.3, 251.9 and 220.6 ps, and
 runs of the flow in checkouts at other paths build other clock trees (F4:
 312.4, 249.8 and 216.4 ps), so a build's views must be used with that

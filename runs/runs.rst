@@ -74,6 +74,7 @@ followed.
    e13-6  F6, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    F6e    F6, repair of 2419e20, sign-off final        +10.3     0          +7.7      n/a       0     48,987  6,986       release_build.rst
    p1     F6's placement, input delay     global rt.   +33.1     n/a        -5.3      0         n/a   n/a     n/a         release_build.rst
+   F7     commit 4e9443e, sign-off        final        +9.3      0          +7.7      n/a       0     49,002  6,987       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

@@ -11,119 +11,79 @@ cycles. The switch places 64 copies in two abutted columns.
 
 ![Routed macro, cells coloured by unit](runs/layout_final.png)
 
-The picture shows the routed macro of run F6e (F6's routed database of
-commit ca99f7f with the routed-database repair of commit 2419e20): write ports
-and encoder on the west, configuration in brown, the rebuild array along the
-north band and in the channels, bank registers at the channels, the scheduler
-and the read ports on the east. The six SRAMs (hatched) stand flush south as
-three facing pairs. The reserved M7 stripes are hatched grey and the signal
-pins red. It is made by `make picture PICTURE_STAGE=6_final`. The static IR
-drop maps of the same run, made by `make ir-picture`, are
-`runs/ir_VDD.png` and `runs/ir_VSS.png`. Release 1.0's pictures, of run F5,
-are in the history of commit a6287ef.
+The picture shows the routed macro of run F7 (one `make signoff` of commit
+4e9443e, release 1.2): write ports and encoder on the west, configuration in
+brown, the rebuild array along the north band and in the channels, bank
+registers at the channels, the scheduler and the read ports on the east. The
+six SRAMs (hatched) stand flush south as three facing pairs. The reserved M7
+stripes are hatched grey and the signal pins red. It is made by
+`make picture PICTURE_STAGE=6_final`. The static IR drop maps of the same run,
+made by `make ir-picture`, are `runs/ir_VDD.png` and `runs/ir_VSS.png`.
+Earlier releases' pictures are in the history of commits a6287ef (F5) and
+e13d67d (F6e).
 
 ## Status
 
-**Release 1.1 is signed off on a build, with one step of the release
-procedure not met: `signoff run signoff/lhotse_sbuf.toml --release` gave
-`SIGNOFF PASS` (29 passed, nothing open) on the build of run F6e, at commit
-e13d67d.** F6e is F6's routed database (a clean `make signoff` of commit
-ca99f7f) taken through the routed-database repair of commit 2419e20, the
-final stage, the views and sign-off; its own verdict was `SIGNOFF FAIL` on
-the record check alone, and the record was then rewritten from its build.
-No clean `make signoff` of commit e13d67d has been run. Release 1.0 (below)
-is the earlier build, of run F5.
+**Release 1.2 is signed off. Run F7 is one `make signoff` of commit 4e9443e
+in a clean clone with an empty `build/` and the pinned threads (stages at 8,
+detailed routing and the routed-database repair at 14, `signoff run` at 8
+jobs), from 18:37 to 23:09 on 2026-12-23: it reached GDS through the
+routed-database repair and gave `SIGNOFF PASS`, 29 checks passed, record 21
+of 21, and the project's own checks passed, 11 of 11
+(`runs/signoff_F7.log`). `signoff run signoff/lhotse_sbuf.toml --release`
+then ran on F7's build at the same commit and gave `SIGNOFF PASS`, 29
+passed, nothing open (`runs/signoff_F7_release.log`).**
+Every figure in the table below is from F7, and the run is recorded in
+`runs/release_build.rst`, section 14.
 
-Release 1.0. Run F5 is one `make signoff` in a clean clone of commit 1cbd7f7 with an
-empty `build/` (stages at 8 threads, detailed routing and the routed-database
-repair at 14, `signoff run` at 8 jobs), from 04:26 to 08:25 (3 h 59 min) on
-this machine. It reached GDS through the routed-database repair; its
-verdict is `SIGNOFF FAIL` on one item only: 28 checks passed, and the
-record check failed on `cell_area_um2`, 7,168.3 um2 against the 7,016 um2
-recorded from run F4 (2.17%, the check allows 2%). Every target of the
-specification was met in that run (`runs/release_build.rst` section 10), and the project's own
-checks passed, 11 of 11.
+F7 ran in a clone at F6's path (`/work/release8`), since runs repeat only at
+one path (section 11). Its stages repeated F6's through global route, with
+the same log figures; its detailed route read the same design in another
+internal order (the supply pin order after placement) and took another
+path, so its routed figures differ from those of release 1.1 (run F6e) by
+less than 0.2% (cell area 6,987.2 against 6,985.7 um2, wire 474,575 against
+474,603 um, setup +9.3 against +10.3 ps at SS, hold +7.7 ps at FF in both).
 
-The record was then rewritten from F5's build by
-`signoff run signoff/lhotse_sbuf.toml --record` (SIGNOFF PASS, 28 passed,
-record written and not compared; `runs/signoff_F5_record.log`), committed as
-`runs/signoff.csv` in commit a6287ef. No file that the flow reads differs
-between commits 1cbd7f7 and a6287ef; a6287ef adds the record, which only the
-sign-off command's record check reads, the pictures and run records. Then `signoff run signoff/lhotse_sbuf.toml
---release` ran on F5's build with its checkout at commit a6287ef (08:43 to
-08:58, 12 jobs): `SIGNOFF PASS`, 29 passed, record 21 of 21, nothing open
-(`runs/signoff_F5_release.log`; that file and the record run's log also hold
-the start and end times and exit status of the shell that ran them).
-
-What closed the items open after F4:
-
-1. Data slew: F4's open pin (`g_bank[3].u_bank/place5050/A`) was already
-   over its limit on F4's own global-route parasitics (367.8 ps against
-   320 ps, check D1): the global-route repair ran its design repair before
-   the hold repair and the last incremental route. The repair is now run
-   once more after that route (commit 4712dcf); on F5 no pin is over the
-   slew limit at sign-off.
-2. The routed-database repair's detailed route stopped with DRT-1231 in
-   runs E4, E6, E8 and E9. Its marker report (run E11) showed 758 of 771
-   markers on the 198 clock nets with non-default rules, which the router
-   judges again when it reads their wires back; with the rules taken off
-   the nets that keep their wires (commit 1cbd7f7), the route ended clean on
-   F4's database in 20 minutes (run E12), and on F5 in 23 minutes (37
-   cells, 73 nets), taking hold from -2.2 ps to +3.0 ps at FF.
-
-After the release, run F6 is one `make signoff` in a clean clone of commit
-ca99f7f, the flow of the release with the south-west clock tap, from 10:32
-to 13:25 on 2026-12-23 (2 h 53 min, same threads). Its verdict is
-`SIGNOFF FAIL`: 27 checks passed, and two failed (`runs/signoff_F6.log`):
-
-- slack: hold at FF -0.4 ps on one endpoint, `wr0_data[55]` to
-  `u_write_port_0/word1[55]` D (1 of 15,169), in `func` and `shift`. The
-  routed-database repair had found it, but its detailed route stopped at
-  once with DRT-1231 (a pin without an access point) on
-  `u_write_port_0/entry_data[0][937]` SE, a cell that the repair had not
-  touched, and the stage fell back to the database with its threshold
-  swaps alone.
-- record: cell area 6,981.7 um2 against F5's recorded 7,168.3 um2 (2.6%,
-  limit 2%), since the tap took 2,274 hold buffers away.
-
-Every other target was met in F6: setup +10.4 ps at SS, clock slew 32.8 ps
-at TT, skew 75.5 ps, port skew 49.6 ps, clock tree 319.2 ps and 78.4 ps at
-SS on extracted parasitics, no data pin over the slew limit, IR drop
-0.637%, 0 router and 0 judged DRC violations, Liberty views within 0.3 ps,
-project checks 11 of 11. Hold buffers: 3,894 (469 on scan inputs, 3,377
-functional, 48 at SRAM inputs), against F5's 6,168.
-
-Since F6 (commits 89b7cc8 and 2419e20), the routed-database repair repairs
-hold in the two modes that sign-off times, runs its design repair only
-where the extracted parasitics show a miss, and runs its detailed route
-again with every net of a cell that DRT-1231 names routed again (trial
-e16 on F6's routed database: 0 violations in 940 s, where trials e13 to
-e15 stopped at once). Run F6e took F6's routed database through that stage
-(its second attempt routed clean, 39 hold buffers), the final stage, the
-views and sign-off: `SIGNOFF FAIL` on the record check alone (cell area
-6,985.7 um2, 2.5% under F5's record), 28 passed, with setup +10.3 ps at SS
-and hold +7.7 ps at FF (`runs/signoff_F6e.log`, `runs/release_build.rst`
-section 12). F6e is not a clean `make signoff`: its stages up to routing
-ran with the older repair stage of commit ca99f7f.
+After commit 4e9443e the flow changed (commit a88fa62): each input that
+misses hold gets up to four delay cells between its pin and its port buffer
+before the hold repair after the tree, so that one chain delays every load
+of the input (`runs/release_build.rst` section 13). On F6's placement (trial
+p1) it took the hold cells after global route from 3,894 to 3,249 and setup
+at SS there from +6.5 to +33.1 ps. No `make signoff` of that flow had ended
+when this was written: run F8, of commit cf7a738 in a clean clone at
+`/work/release9`, was in detailed routing. So release 1.2 is the flow of
+4e9443e, and the current flow is not signed off.
 
 Still open:
 
-1. A clean `make signoff` that gives `SIGNOFF PASS`. Two clean runs have
-   failed on the record check alone or with one more item (F5: record;
-   F6: record and a 0.4 ps hold miss).
-2. Runs repeat only in a checkout at the same path (cause found, section
-   11 of `runs/release_build.rst`): the tree builder orders its nets by
-   their addresses in memory, and the database's internal order, which
-   sets them, followed the paths given to the tools (the checkout's folder
-   and the variant's name) from the power grid stage on; at one path the
-   stages repeated in every trial. A confirmation run of a recorded build
-   is therefore made in a clone at the recorded run's path. A whole run
-   repeated at one path has not been shown yet.
-3. Hold buffers: 3,894 in F6, not a few hundred. Most protect registers that capture the write and
-   read ports' inputs: port budgets count from the mean clock arrival with
-   a minimum input delay of 0, and those registers are clocked up to 36 ps
-   after that mean at FF (section 12). Placing them earlier in the tree is
-   bounded by the 58.8 ps port skew limit (F6: 49.6 ps). Not changed yet.
+1. Hold buffers: 3,948 in F7, not a few hundred. Read by the cell that
+   drives each chain (section 13), 1,435 of F6e's 3,933 delay inputs, which
+   the change of a88fa62 takes up in shared chains; most of the rest lie in
+   the write ports, where the `entry_data` registers are clocked 11 to 30 ps
+   after the `word` registers that feed them (FF, after the tree), because
+   their gated trees are deeper. Clocking the `word` registers later is
+   bounded by the 58.8 ps port skew limit (F7: 49.0 ps). Not changed yet.
+2. Runs repeat through global route at one path, but F7's detailed route
+   differed from F6's (above), so a rerun at the same path is a close draw,
+   not a copy.
+3. The flow of commit a88fa62 (input hold delay) has no signed-off run yet.
+
+## Release 1.2
+
+- Commit: 4e9443e. Its build is run F7's: one `make signoff` of that commit
+  from a clean checkout at `/work/release8` (18:37 to 23:09, 4 h 31 min).
+- Verdict: `SIGNOFF PASS` in the run itself, 29 checks passed, record 21 of
+  21, not applicable: frozen, antenna, rebuilt, levels, faults; project
+  checks 11 of 11. Then `signoff run signoff/lhotse_sbuf.toml --release` on
+  the same build (23:09 to 23:35, 8 jobs): `SIGNOFF PASS`, 29 passed, record
+  21 of 21, nothing open (`runs/signoff_F7_release.log`).
+- Against release 1.1: the same flow, now signed off in one clean run; the
+  same targets met (table below), 3,948 hold buffers.
+- Delivered, under `build/handoff/` of that build and rebuilt by
+  `make signoff`: as for release 1.0 (25 files), with the release run's
+  `report.json`.
+- Open: hold buffers (3,948, not a few hundred) and the items of the status
+  section above.
 
 ## Release 1.1
 
@@ -146,10 +106,9 @@ Still open:
   place of 7,168.3, the same targets met (table below).
 - Delivered, under `build/handoff/` of that build: as for release 1.0
   (25 files), with the release run's `report.json`.
-- Open: a clean `make signoff` of the release commit in one call, to be
-  made in a clone at the same path as F6 (`/work/release8`) so that the
-  run repeats; hold buffers (3,933, not a few hundred); the items of the
-  status section above.
+- Open at the time: a clean `make signoff` of the release commit in one
+  call (made since as run F7 of commit 4e9443e, whose flow files are those
+  of e13d67d: release 1.2); hold buffers (3,933, not a few hundred).
 
 ## Release 1.0
 
@@ -176,12 +135,12 @@ Still open:
 
 ## Targets and results
 
-Each figure is from run F6e (F6's routed database of commit ca99f7f, with
-the routed-database repair of commit 2419e20; release 1.1) unless named
-otherwise; the sign-off figures come from `build/signoff/lhotse_sbuf/report.json`
-of that run (its output is `runs/signoff_F6e.log`), and the run is recorded
-in `runs/release_build.rst`, section 12. Release 1.0's figures, of run F5,
-are in section 10 there.
+Each figure is from run F7 (one `make signoff` of commit 4e9443e; release
+1.2) unless named otherwise; the sign-off figures come from
+`build/signoff/lhotse_sbuf/report.json` of that run (its output is
+`runs/signoff_F7.log`), and the run is recorded in `runs/release_build.rst`,
+section 14. The figures of releases 1.0 (F5) and 1.1 (F6e) are in sections 10
+and 12 there.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -190,13 +149,13 @@ are in section 10 there.
 | Read words per cycle, four banks | at least 4.0 | 4.000 | sign-off bench `peak` |
 | Read words per cycle, one bank | at least 2.0 | 2.000 | sign-off bench `conflict` |
 | Read latency, reads that did not wait | at most 7 cycles | 6 | sign-off bench `latency` |
-| Cells | about 50,000 | 42,366 after synthesis (7,127 flops); 48,987 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
-| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +10.3 ps at SS, +246.9 at TT, +323.0 at FF (`func`); +5,286.7 ps at SS (`shift`) | sign-off |
-| Hold, 8 ps uncertainty | WNS at least 0 | +18.1 ps at SS, +19.1 at TT, +7.7 at FF | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 319.0 ps | `scripts/clock_tree_report.tcl`, extracted |
-| Clock skew at SS | at most 80 ps | 78.1 ps (sign-off's own: 75.3 ps) | `scripts/clock_tree_report.tcl`, extracted |
-| Port register skew | at most 58.8 ps | 49.5 ps | sign-off |
-| Clock slew at TT | at most 60 ps | 32.8 ps | sign-off |
+| Cells | about 50,000 | 42,366 after synthesis (7,127 flops); 49,002 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
+| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +9.3 ps at SS, +246.3 at TT, +321.5 at FF (`func`); +5,285.7 ps at SS (`shift`) | sign-off |
+| Hold, 8 ps uncertainty | WNS at least 0 | +16.7 ps at SS, +17.9 at TT, +7.7 at FF | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 319.6 ps | `scripts/clock_tree_report.tcl`, extracted |
+| Clock skew at SS | at most 80 ps | 78.5 ps (sign-off's own: 75.6 ps) | `scripts/clock_tree_report.tcl`, extracted |
+| Port register skew | at most 58.8 ps | 49.0 ps | sign-off |
+| Clock slew at TT | at most 60 ps | 31.8 ps | sign-off |
 | Data slew at SS | at most 0.32 ns | no pin over the limit | sign-off (electrical, 13 of 13) |
 | SLVT share | at most 32% | 3.31% | `scripts/check_vt_mix.py` |
 | Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.637% (4.46 mV) | sign-off |
@@ -224,7 +183,7 @@ checks for the rest.
 | `make cts route final` | Clock tree, routing and the final database and GDS |
 | `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in the `func` and `shift` modes with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
