@@ -49,10 +49,11 @@ misses hold gets up to four delay cells between its pin and its port buffer
 before the hold repair after the tree, so that one chain delays every load
 of the input (`runs/release_build.rst` section 13). On F6's placement (trial
 p1) it took the hold cells after global route from 3,894 to 3,249 and setup
-at SS there from +6.5 to +33.1 ps. No `make signoff` of that flow had ended
-when this was written: run F8, of commit cf7a738 in a clean clone at
-`/work/release9`, was in detailed routing. So release 1.2 is the flow of
-4e9443e, and the current flow is not signed off.
+at SS there from +6.5 to +33.1 ps. Run F8, one `make signoff` of commit cf7a738
+with that flow, gave `SIGNOFF PASS` from the sign-off command with 3,003 hold
+cells, but failed the project's clock tree check (89.7 ps of skew at SS
+against 80 ps, not yet diagnosed; `runs/release_build.rst` section 15). So
+release 1.2 is the flow of 4e9443e, and the current flow is not signed off.
 
 Still open:
 
