@@ -172,9 +172,9 @@ takes ``scan_out`` of the last. ``scan_en`` is on the west edge of every copy,
 next to ``rst_n``, and the top level must tie it low in functional operation.
 Shift runs at 100 MHz with 4.0 ns budgets at every port. The chains are
 restitched in the order of the clock tree once it is built, so chain i is a
-section of the tree, not a strip of the floorplan. Each chain holds 429 or 430
-flip-flops per copy (6,869 scan flip-flops in run F1), so a column chain holds
-up to 13,760 and a full load at 100 MHz takes 137.6 us. ``SDFHx1_ASAP7_75t_*``
+section of the tree, not a strip of the floorplan. Each chain holds 445 or 446
+flip-flops per copy (7,127 scan flip-flops in release 1.2), so a column chain
+holds up to 14,272 and a full load at 100 MHz takes 142.7 us. ``SDFHx1_ASAP7_75t_*``
 has only an inverted output, so a chain with an odd number of flip-flops
 inverts. The order and polarity of every flip-flop are in the hand-off file
 scan_chains.txt. ``scan_en`` must be high in every copy of a column during

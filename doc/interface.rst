@@ -132,10 +132,10 @@ depth. It is never committed before edge T + 3.
 
 A stripe becomes due on edge T + max(L, 1), or earlier when its queue is full.
 While a read request waits on some read port in every cycle, a commit is
-granted only for a due stripe. A lone stripe that completes on edge T in such
-traffic, with no other stripe due, is therefore written exactly on edge
-T + max(L, 1) + 2, and reads whose bank access comes earlier return the old
-contents.
+granted only for a due stripe. At depths 2 and 3, a lone stripe that completes
+on edge T in such traffic, with no other stripe due, is therefore written
+exactly on edge T + max(L, 1) + 2, and reads whose bank access comes earlier
+return the old contents. At depth 1 such a stripe is written on edge T + 3.
 
 A read returns the data of the last stripe for its cell committed before its
 bank access. When a stripe completes, every older stripe for the same cell that
@@ -215,7 +215,15 @@ valid/ready port, and so do ``cfg_out_valid``, ``cfg_out_data`` and
 ``cfg_out_ready``. ``cfg_in_ready`` is a register. Each copy holds up to three
 packets, forwards every packet in order, and never drops or duplicates one. A
 packet accepted on edge t leaves on edge t + 2 at the earliest.
-``cfg_out_data`` keeps its value while ``cfg_out_valid`` is low.
+``cfg_out_data`` keeps its value while ``cfg_out_valid`` is low. Once
+``cfg_out_valid`` is high, it and ``cfg_out_data`` stay unchanged until the
+packet is taken or the internal reset acts.
+
+``cfg_in_ready`` is high in the cycle after edge t exactly when the input buffer
+holds at most one packet after t and the internal reset is not active. A packet
+moves to the output register when that is empty or being taken, so with
+``cfg_out_ready`` high the chain passes one packet per cycle, each two edges
+after its acceptance.
 
 ``cfg_id_out`` is ``cfg_id_in`` plus one (modulo 64), registered. The copy's
 own instance ID is ``cfg_id_in``, registered. The top level ties
@@ -242,10 +250,11 @@ A packet is 32 bits. Its fields are given in the next table.
 
 A copy acts on a packet when ID equals its own instance ID and DONE is 0. It
 then sets DONE, performs the write or places the register value in DATA for a
-read, and passes the packet on. A packet with DONE set, or for another ID, is
-passed on unchanged. A packet for an unknown register gets DONE and ERROR and
-changes nothing. A packet for an ID that no copy holds leaves the column with
-DONE at 0. Bits 18:16 are passed on as received.
+read, and passes the packet on. For a known register every other field, ERROR
+included, is passed on as received. A packet with DONE set, or for another ID,
+is passed on unchanged. A packet for an unknown register gets DONE and ERROR
+and changes nothing. A packet for an ID that no copy holds leaves the column
+with DONE at 0. Bits 18:16 are passed on as received.
 
 6.3 Registers
 -------------
@@ -271,8 +280,11 @@ zero and are ignored on writes.
 
 RW registers are read and written. A write to the RO register is acted on
 (DONE set) and changes nothing. RC counters are 16 bits, saturate at 0xFFFF, and
-are cleared by a write of any value. Every other REG value is unknown and gets
-ERROR.
+are cleared by a write of any value. A rebuilt response is counted on the edge
+that loads its response register, one edge before the egress samples it, and a
+framing drop on the edge after the one that takes its beat. A write clears a
+counter on the edge on which the packet leaves the copy, and an event on that
+edge is not counted. Every other REG value is unknown and gets ERROR.
 
 A register write takes effect on the scheduler and the write ports from the
 second edge after the edge on which the packet leaves the target copy.

@@ -183,6 +183,10 @@ with a non-zero weight and the count restarts. A port with weight 0 never
 becomes the top port but still takes part in every cycle in its place in the
 order. When every weight is 0 the pointer stays where it is.
 
+After reset the pointer names read port 0 with its count at zero, and the last
+commit counts as write port 0's, so write port 1 wins when both write ports
+qualify for the first commit.
+
 4.3 Read grants
 ---------------
 
@@ -227,8 +231,8 @@ in flight, and the last completed stripe for a cell is the one that remains.
 The age of a new stripe is 1 on the edge on which it enters, so it counts the
 edges since the stripe completed. A stripe that removes an older one takes over
 the older stripe's age. So does a stripe that enters its queue on the edge that
-registers the grant of an older stripe of its cell at its own port's head, which
-is then written anyway, so the newer stripe is due at once. Without this, two
+registers the grant of an older stripe of its cell at the head of either queue,
+which is then written anyway, so the newer stripe is due at once. Without this, two
 ports that keep rewriting one cell faster than the deferral limit would restart
 the age on every stripe and the cell would never be committed. Every stripe
 behind the head is younger than the head unless it took over an age, so a port's
@@ -238,7 +242,10 @@ A write port learns that its head was granted only one cycle after the grant
 is registered. When an entering stripe removes the head of its queue, the
 head's entry therefore stays empty for one cycle, with the removed stripe's
 words still in it, so that a grant registered on that same edge writes the
-removed stripe and not a younger one. The stripes behind move up one edge
+removed stripe and not a younger one. The head is the stripe in the head
+entry before the edge, so a stripe behind a head that is written on that edge,
+or one that moves up into an empty head entry, leaves no empty entry when it is
+removed. The stripes behind move up one edge
 later, and a stripe that took over the removed head's age is granted one edge
 later than its age alone would allow. The bound below includes this cycle.
 

@@ -141,7 +141,8 @@ Each figure is from run F7 (one `make signoff` of commit 4e9443e; release
 `build/signoff/lhotse_sbuf/report.json` of that run (its output is
 `runs/signoff_F7.log`), and the run is recorded in `runs/release_build.rst`,
 section 14. The figures of releases 1.0 (F5) and 1.1 (F6e) are in sections 10
-and 12 there.
+and 12 there. Figures marked * are estimates, because they rest on the kit's
+typical-only Liberty view of the SRAM.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -151,16 +152,16 @@ and 12 there.
 | Read words per cycle, one bank | at least 2.0 | 2.000 | sign-off bench `conflict` |
 | Read latency, reads that did not wait | at most 7 cycles | 6 | sign-off bench `latency` |
 | Cells | about 50,000 | 42,366 after synthesis (7,127 flops); 49,002 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
-| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +9.3 ps at SS, +246.3 at TT, +321.5 at FF (`func`); +5,285.7 ps at SS (`shift`) | sign-off |
-| Hold, 8 ps uncertainty | WNS at least 0 | +16.7 ps at SS, +17.9 at TT, +7.7 at FF | sign-off |
+| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +9.3 ps at SS, +246.3 at TT, +321.5 at FF (`func`); +5,285.7 ps at SS (`shift`) * | sign-off |
+| Hold, 8 ps uncertainty | WNS at least 0 | +16.7 ps at SS, +17.9 at TT, +7.7 at FF * | sign-off |
 | Clock insertion delay at SS | at most 350 ps | 319.6 ps | `scripts/clock_tree_report.tcl`, extracted |
 | Clock skew at SS | at most 80 ps | 78.5 ps (sign-off's own: 75.6 ps) | `scripts/clock_tree_report.tcl`, extracted |
 | Port register skew | at most 58.8 ps | 49.0 ps | sign-off |
 | Clock slew at TT | at most 60 ps | 31.8 ps | sign-off |
 | Data slew at SS | at most 0.32 ns | no pin over the limit | sign-off (electrical, 13 of 13) |
 | SLVT share | at most 32% | 3.31% | `scripts/check_vt_mix.py` |
-| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.637% (4.46 mV) | sign-off |
-| Power of the workload | none | 55.8 mW, of it 38.8 mW in the SRAMs | sign-off |
+| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.637% (4.46 mV) * | sign-off |
+| Power of the workload | none | 55.8 mW, of it 38.8 mW in the SRAMs * | sign-off |
 | Liberty views against the routed macro | within 5 ps | 0.3 ps at SS, TT and FF (1,430 arcs each) | `scripts/compare_liberty.sh` |
 | Outline | width 1.5 x height | 213.84 x 142.56 um (30,485 um2), 51.7% utilisation | sign-off, `scripts/check_floorplan.py` |
 | Routing and DRC | M2 to M7, no violations | 0 router violations, 0 judged DRC markers | sign-off |
