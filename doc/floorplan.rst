@@ -197,22 +197,72 @@ west region's span of the north and south edges, because the chains must pass
 the macro row beside it, and the south edge under the macros has no pins. Each
 south pin stands at exactly the x of its north partner.
 
-``clk`` sits on M7 in the middle of the north edge, 0.46 um east of the reserved
-M7 stripe from 102.40 to 106.46 um. The pin script moves an M7 pin that falls
-in a stripe to 1.0 um west of it.
+``clk`` sits on M7 in the middle of the north edge (106.88 to 106.91 um), 0.35 um
+east of the reserved M7 stripe from 102.40 to 106.53 um. The pin script moves an
+M7 pin that falls in a stripe to 1.0 um west of it.
 
 6. Routing layers
 =================
 
-Signals route on M1 to M7, with M1 used inside the cells. On M7, a stripe of 64
-tracks in every 192 is kept free of the block's own wires for top-level buses.
-At the M7 pitch of 0.064 um that is 4.096 um in every 12.288 um, one third of
-the tracks. The first stripe starts 4.096 um from the west edge. Each stripe is
-an obstruction from the wire edge of its first track to that of its last,
-4.096 - 0.064 + 0.032 = 4.064 um, so the tracks beside it keep the minimum
-spacing and stay usable. The 213.84 um width holds 17 full stripes and an 18th
-cut to 0.848 um at the east edge, about 1,100 of the 3,341 M7 tracks. M8 and M9
-carry only the power grid.
+Signals route on M1 to M7, with M1 used inside the cells. M8 and M9 carry only
+the power grid. On M7 the specification leaves a third of the tracks to
+top-level buses, so stripes of M7 tracks are kept free of the block's own
+wires and left open in the LEF abstract.
+
+6.1 Stripe size
+---------------
+
+M7 is 0.032 um wide on a pitch of 0.064 um, with track n at 0.016 + 0.064 n um.
+The 213.84 um width holds 3,341 tracks, so at least 1,114 must be open to the
+top level. The stripes repeat every 192 tracks (12.288 um), the M9 pitch of
+Section 7, and the first starts at track 64 (4.096 um). With 64 tracks a
+stripe, exactly a third of each period, the 17 full stripes and the 13 tracks of
+the 18th, which the east edge cuts, give 1,101 tracks (32.95%), because the
+width is not a whole number of periods. A stripe therefore holds 65 tracks, as
+the next table shows.
+
+.. table:: Reserved M7 stripes
+
+   ==================================  ================================
+   Item                                Value
+   ==================================  ================================
+   Period                              192 tracks, 12.288 um
+   Stripe                              65 tracks, 64 to 128 in the first
+   Full stripes                        17, at 4.096 + k x 12.288 um
+   Cut stripe at the east edge         13 tracks, 212.99 to 213.84 um
+   Open tracks                         17 x 65 + 13 = 1,118 of 3,341
+   Share                               33.46% (at least 33.33%)
+   ==================================  ================================
+
+6.2 Obstruction edges
+---------------------
+
+In the database each stripe is a routing obstruction from the outer wire edge
+of its first track to that of its last (4.096 to 8.224 um in the first period,
+4.128 um wide). The block's router keeps every wire at least the minimum
+spacing from it.
+
+The kit's M7 spacing table asks 0.032 um beside metal up to 0.032 um wide and
+0.072 um beside metal from 0.033 um, at any parallel run length, and the kit
+sets ``USEMINSPACING OBS OFF``, so a LEF obstruction counts at its own width.
+An obstruction of several microns closed to the stripe's wire edges would
+therefore ask 0.072 um and close the two outer tracks on each side. The abstract instead closes M7 up to one minimum spacing outside
+the stripe's outer wire edges (4.064 and 8.256 um in the first period) and
+gives the obstruction ``DESIGNRULEWIDTH 0.032``. A minimum-width wire on the
+outer track then stands exactly 0.032 um from it. This matches the block's own
+metal, since a narrow block wire stands at least 0.032 um and a wide one at
+least 0.072 um from the stripe. The end-of-line rule (0.030 um for ends
+narrower than 0.0375 um) and the corner rule do not apply, because both a
+top-level wire along the column and the obstruction run over the full height
+of the block.
+
+The floorplan check (``make floorplan-check``) writes the abstract from the
+placed database with the script of the hand-off view, and
+scripts/check_floorplan.py counts a track as open when a minimum-width wire on
+it over the full height keeps the kit's spacing to every M7 shape of the LEF.
+It fails below a third, on a missing abstract and on any line of the abstract
+that it cannot read. The project's checks count the hand-off abstract the same
+way.
 
 7. Power grid
 =============
@@ -236,7 +286,7 @@ pair, VSS first.
                                                             channel, also over the SRAMs down to their M4 bars
    M6     horizontal  0.288       0.096         5.4         26 pairs from y 5.29, every other pair with stacks
    M8     horizontal  1.6         0.4           10.8        13 pairs from y 5.99, the top pair ending at 139.19
-   M9     vertical    1.6         0.4           12.288      17 pairs from x 10.47, block pins from y 0 to 142.56
+   M9     vertical    1.6         0.4           12.288      17 pairs from x 10.50, block pins from y 0 to 142.56
    =====  ==========  ==========  ============  ==========  ===================================================
 
 The M5 pitch is the channel period of the macro row (47.44 um) divided by nine,
@@ -252,7 +302,7 @@ the north band at 141.06 um. pdn_check.tcl stops the flow if any M7 or M8 grid
 metal reaches the band, if a mesh strap on M9 is not a pin over the full
 height, or if an M7 pad is wider than 0.64 um. The M9 pitch equals the M7
 stripe period, and each M9 pair is centred in an M7 column between stripes
-(12.27 um + k x 12.288 um), so the M7 pads stay out of the stripes.
+(12.30 um + k x 12.288 um), so the M7 pads stay out of the stripes.
 
 The vias of each rail are counted in the next table, from the grid built on the
 floorplan of run F1.

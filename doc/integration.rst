@@ -198,12 +198,19 @@ within 1.5% per rail, which leaves the block 1.0% of the specification's 2.5%
 =================================
 
 The top level may route over the block only on M7, inside the reserved
-stripes. A stripe holds 64 tracks of 0.064 um. The first starts 4.096 um from
-the west edge and the stripes repeat every 12.288 um, 17 full stripes and one
-of 0.848 um at the east edge. The stripes line up from copy to copy, so each one
-is a channel of 64 tracks along the whole column, 4,561.92 um long. M1 to M6 are
-closed over the block, M8 is open only in the north band for the clock rib, and
-M9 carries only the power straps.
+stripes. A stripe holds 65 tracks of 0.064 um, and its first track is centred
+at 4.112 um from the west edge. The stripes repeat every 12.288 um, 17 full
+stripes and one of 13 tracks at the east edge, so 1,118 of the block's 3,341
+M7 tracks (33.5%) are open to the top level. The stripes line up from copy to
+copy, so each one is a channel of 65 tracks along the whole column, 4,561.92 um
+long. M1 to M6 are closed over the block, M8 is open only in the north band for
+the clock rib, and M9 carries only the power straps.
+
+In the LEF abstract the M7 obstruction stops 0.032 um outside the outer wire
+edges of each stripe (4.064 and 8.256 um for the first) and carries
+``DESIGNRULEWIDTH 0.032``, so a minimum-width wire on every track of a stripe
+meets the kit's spacing to it. A top-level wire wider than 0.032 um must keep
+the wide-metal spacing of 0.072 um from the obstruction.
 
 9. Status
 =========

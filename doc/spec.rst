@@ -393,9 +393,9 @@ the same x as its north partner.
    South  ``cfg_out_*``, ``cfg_id_out``, ``scan_out``         56     M5      0.48
    =====  ==================================================  =====  ======  ==========
 
-Signals route on M1 to M7. One stripe of 64 M7 tracks (4.096 um) in every 192
-(12.288 um), which is one third of the tracks, is kept free of the block's own
-wires for top-level buses. M8 and M9 carry only the power grid, with the supply
+Signals route on M1 to M7. One stripe of 65 M7 tracks (4.160 um) in every 192
+(12.288 um) is kept free of the block's own wires for top-level buses, 1,118 of
+the 3,341 tracks (33.5%). M8 and M9 carry only the power grid, with the supply
 pins on M9. A band 1.5 um deep along the north edge has no M8 metal, so the top
 level can run its clock rib there above the ``clk`` pin.
 

@@ -83,7 +83,7 @@ export MACRO_ROWS_HALO_Y    = 1.62
 
 # Top-level reservations
 export M7_STRIPE_PERIOD = 12.288
-export M7_STRIPE_WIDTH  = 4.096
+export M7_STRIPE_WIDTH  = 4.160
 export M7_STRIPE_OFFSET = 4.096
 export M8_FREE_BAND     = 1.5
 

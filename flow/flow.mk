@@ -46,8 +46,14 @@ place-image:
 	FLOW_DEF=$(FLOW_REPORTS)/3_place.def FLOW_IMAGE=$(FLOW_REPORTS)/3_place.png \
 	  klayout -b -r $(FLOW_DIR)/scripts/place_image.py
 
+# The top-level tracks are counted on a LEF abstract written from the placed
+# database by the same script as the hand-off view.
 floorplan-check:
-	$(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+	rm -f $(FLOW_RESULTS)/3_place.lef
+	FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_LEF=$(FLOW_RESULTS)/3_place.lef \
+	  openroad -no_init -no_splash -exit -log $(FLOW_REPORTS)/3_place_abstract.log \
+	  $(FLOW_DIR)/scripts/abstract.tcl
+	$(FLOW_ROOT)/scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb --lef $(FLOW_RESULTS)/3_place.lef
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final layout

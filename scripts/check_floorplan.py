@@ -200,9 +200,87 @@ def gap(first, second):
     return math.hypot(dx, dy) if dx and dy else max(dx, dy)
 
 
+def read_spacing_rules(tech_lef, layer):
+    """Width, minimum spacing and spacing table of one routing layer."""
+    text = re.sub(r"#.*", "", Path(tech_lef).read_text())
+    body = re.search(rf"^\s*LAYER\s+{layer}\s*$(.*?)^\s*END\s+{layer}\s*$", text, re.M | re.S)
+    if not body:
+        sys.exit(f"check_floorplan: no layer {layer} in {tech_lef}")
+    body = re.sub(r'PROPERTY\s+\w+\s+"[^"]*"\s*;', "", body[1], flags=re.S)
+    width = float(re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)[1])
+    spacing = float(re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)[1])
+    table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+([^;]*?)\s+(WIDTH[^;]*);", body, re.S)
+    lengths = [float(value) for value in table[1].split()] if table else [0.0]
+    rows = [[float(value) for value in row.split()] for row in re.split(r"\bWIDTH\b", table[2])[1:]] if table else []
+    return width, spacing, lengths, rows
+
+
+def required_spacing(rules, width, run_length):
+    """Spacing between two shapes, the wider of them width wide, facing over run_length."""
+    _, spacing, lengths, rows = rules
+    column = max([k for k, length in enumerate(lengths) if run_length >= length], default=0)
+    for row in rows:
+        if width >= row[0]:
+            spacing = max(spacing, row[1 + column])
+    return spacing
+
+
+# Statements that a macro abstract may hold, one a line. Anything else fails
+# the count, since a shape on a line that is not understood could close a track.
+LEF_LINES = [
+    r"VERSION \S+ ;", r"BUSBITCHARS \S+ ;", r"DIVIDERCHAR \S+ ;", r"NAMESCASESENSITIVE \S+ ;",
+    r"UNITS", r"DATABASE MICRONS \d+ ;", r"END UNITS", r"END LIBRARY",
+    r"MACRO \S+", r"CLASS [\w ]+ ;", r"ORIGIN \S+ \S+ ;", r"FOREIGN \S+( \S+ \S+)? ;",
+    r"SIZE \S+ BY \S+ ;", r"SYMMETRY [\w ]+ ;", r"SITE \S+ ;",
+    r"PIN \S+", r"DIRECTION \w+ ;", r"USE \w+ ;", r"SHAPE \w+ ;", r"ANTENNA\w+ [^;]+ ;",
+    r"PORT", r"OBS", r"END( \S+)?",
+]
+
+
+def read_lef_m7(path, macro):
+    """Size of the macro and its M7 shapes as (box, rule width, spacing), from OBS and pins."""
+    size, shapes, problems = None, [], []
+    section, layer, rule_width, layer_spacing, inside = "", "", None, None, False
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = " ".join(raw.split("#")[0].split())
+        if not line:
+            continue
+        words = line.split()
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif words[0] in ("PIN", "OBS"):
+            section, layer = words[0], ""
+        elif words[0] == "LAYER" and words[-1] == ";" and section in ("PIN", "OBS"):
+            layer = words[1]
+            options = dict(zip(words[2:-1:2], words[3:-1:2]))
+            if set(options) - {"DESIGNRULEWIDTH", "SPACING"} or len(words) % 2 == 0:
+                problems.append(f"line {number}: {line}")
+            rule_width = float(options["DESIGNRULEWIDTH"]) if "DESIGNRULEWIDTH" in options else None
+            layer_spacing = float(options["SPACING"]) if "SPACING" in options else None
+            continue
+        elif words[0] == "RECT" and layer:
+            corners = re.fullmatch(r"RECT (?:MASK \d+ )?(\S+) (\S+) (\S+) (\S+) ;", line)
+            if not corners:
+                problems.append(f"line {number}: {line}")
+            elif inside and layer == "M7":
+                x0, y0, x1, y1 = map(float, corners.groups())
+                shapes.append(((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)), rule_width, layer_spacing))
+            continue
+        elif words[0] == "SIZE" and inside:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "END":
+            layer = ""
+            if len(words) == 1 and section == "OBS":
+                section = ""
+        if not any(re.fullmatch(pattern, line) for pattern in LEF_LINES):
+            problems.append(f"line {number}: {line}")
+    return size, shapes, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="placed database (.odb) or DEF")
+    parser.add_argument("--lef", help="LEF abstract written from the database by flow/scripts/abstract.tcl")
     parser.add_argument("--config", default=str(ROOT / "flow" / "config.mk"))
     args = parser.parse_args()
     if not Path(args.database).is_file():
@@ -346,11 +424,47 @@ def main():
     first, step, count = (facts.get("tracks") or [["M7", 0, 0, 0]])[0][1:]
     centres = [float(first) + k * float(step) for k in range(int(count))]
     full_height = [s for s in stripes if s[1] <= die[1] + tolerance and s[3] >= die[3] - tolerance]
-    blocked = [x for x in centres if any(s[0] <= x - m7_wire / 2 and x + m7_wire / 2 <= s[2] for s in full_height)]
+    blocked = [x for x in centres if any(s[0] <= x - m7_wire / 2 + 1e-6 and x + m7_wire / 2 <= s[2] + 1e-6 for s in full_height)]
     share = len(blocked) / max(len(centres), 1)
     phased = all(abs((s[0] - offset) / period - round((s[0] - offset) / period)) < 1e-4 for s in stripes)
-    report.check(centres and share >= 1 / 3 - 64 / len(centres) and stripes and phased, "M7 stripes",
+    report.check(centres and 3 * len(blocked) >= len(centres) and stripes and phased, "M7 stripes",
                  f"{len(stripes)} obstructions, {len(blocked)} of {len(centres)} tracks reserved ({100 * share:.1f}%)")
+
+    # A track is usable by the top level when a minimum-width wire on it over
+    # the whole height keeps the kit's spacing to every M7 shape of the LEF.
+    # The kit sets USEMINSPACING OBS OFF, so an obstruction without a
+    # DESIGNRULEWIDTH counts at its own width.
+    if not args.lef or not Path(args.lef).is_file():
+        report.check(False, "M7 top-level tracks", f"no LEF abstract {args.lef or '(give --lef)'}")
+    else:
+        rules = read_spacing_rules(PLATFORM / "lef" / "asap7_tech_1x_201209.lef", "M7")
+        size, shapes, problems = read_lef_m7(args.lef, "lhotse_sbuf")
+        usable = []
+        for x in centres:
+            wire_box = (x - rules[0] / 2, die[1], x + rules[0] / 2, die[3])
+            clear = True
+            for shape, rule_width, layer_spacing in shapes:
+                run = min(wire_box[3], shape[3]) - max(wire_box[1], shape[1])
+                shape_width = rule_width if rule_width is not None else min(shape[2] - shape[0], shape[3] - shape[1])
+                need = layer_spacing if layer_spacing is not None else required_spacing(rules, max(shape_width, rules[0]), max(run, 0.0))
+                if overlap(wire_box, shape) or gap(wire_box, shape) < need - 1e-6:
+                    clear = False
+                    break
+            usable.append(clear)
+        runs, length = [], 0
+        for clear in usable + [False]:
+            if clear:
+                length += 1
+            elif length:
+                runs.append(length)
+                length = 0
+        sized = size is not None and abs(size[0] - die_width) < tolerance and abs(size[1] - die_height) < tolerance
+        count = sum(usable)
+        widths = " ".join(f"{runs.count(value)} x {value}" for value in sorted(set(runs), reverse=True))
+        report.check(centres and shapes and sized and not problems and 3 * count >= len(centres), "M7 top-level tracks",
+                     f"{count} of {len(centres)} tracks usable from {args.lef} ({100 * count / max(len(centres), 1):.2f}%, "
+                     f"at least a third), channels of {widths or 'none'} tracks, {len(shapes)} M7 shapes, "
+                     f"size {size}, {len(problems)} lines not read {problems[:3]}")
 
     m7_supply = [fields for fields in facts.get("supply", []) if fields[1] == "M7" and in_stripe(float(fields[2]), float(fields[4]))]
     m7_pins = [name for name, shapes in pins.items() for layer, shape in shapes if layer == "M7" and in_stripe(shape[0], shape[2])]

@@ -50,7 +50,7 @@ step "sign-off early on the placed database" \
 
 # Floorplan and scan targets on the placed database
 step "floorplan check" \
-  python3 scripts/check_floorplan.py "$RESULTS/3_place.odb"
+  make --no-print-directory floorplan-check FLOW_VARIANT=$VARIANT
 
 # The floorplan check must reject its bad input, naming each planted fault
 rejects_bad_floorplan() {

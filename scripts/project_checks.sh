@@ -36,7 +36,7 @@ check four_state_sim bash scripts/four_state_sim.sh
 
 # Cells, floorplan and clock
 check vt_mix python3 scripts/check_vt_mix.py "$results/6_final.odb"
-check floorplan python3 scripts/check_floorplan.py "$results/6_final.odb"
+check floorplan python3 scripts/check_floorplan.py "$results/6_final.odb" --lef build/handoff/lhotse_sbuf.lef
 check clock_tree env ODB="$results/6_final.odb" timeout 1800 openroad -no_init -exit scripts/clock_tree_report.tcl
 
 # Two copies abutted in a column

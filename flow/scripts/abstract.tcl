@@ -44,14 +44,22 @@ set obs [list "    OBS"]
 foreach layer {M1 M2 M3 M4 M5 M6} {
   lappend obs "      LAYER $layer ;" [rect 0 0 $width $height]
 }
-lappend obs "      LAYER M7 ;"
+
+# The M7 obstruction stops one minimum spacing short of each stripe's outer
+# wire edges, where the block's own metal ends, and is given the minimum wire
+# width as its rule width. The kit sets USEMINSPACING OBS OFF, so without it
+# the wide spacing would apply and close the outer track on each side.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_width [expr { double([$m7 getWidth]) / $dbu }]
+set m7_spacing [expr { double([$m7 getSpacing]) / $dbu }]
+lappend obs [format "      LAYER M7 DESIGNRULEWIDTH %.3f ;" $m7_width]
 set left 0.0
 foreach stripe $stripes {
   lassign $stripe stripe_left stripe_right
-  if { $stripe_left > $left } {
-    lappend obs [rect $left 0 $stripe_left $height]
+  if { $stripe_left - $m7_spacing > $left } {
+    lappend obs [rect $left 0 [expr { $stripe_left - $m7_spacing }] $height]
   }
-  set left $stripe_right
+  set left [expr { $stripe_right + $m7_spacing }]
 }
 if { $left < $width } {
   lappend obs [rect $left 0 $width $height]

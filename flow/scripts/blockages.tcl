@@ -14,9 +14,10 @@ proc um { value } {
 # -----------------------------------------------------------------------------
 # M7 stripes for top-level buses
 # -----------------------------------------------------------------------------
-# One stripe of 64 tracks in every 192 is kept free of the block's own wires.
-# The obstruction runs from the first track's wire edge to the last one's, so
-# the tracks beside it keep exactly the minimum spacing and stay usable.
+# One stripe of 65 tracks in every 192 is kept free of the block's own wires.
+# The die's 3,341 tracks are not a whole number of periods, and with 64 tracks
+# the stripes would hold 13 tracks less than a third. The obstruction runs from
+# the first track's wire edge to the last one's.
 set m7 [$tech findLayer M7]
 set pitch [expr { double([$m7 getPitchX]) / $dbu }]
 set wire [expr { double([$m7 getWidth]) / $dbu }]
