@@ -45,6 +45,7 @@
       "+test=rebuild",
       "+test=ordering",
       "+test=reset",
+      "+test=reset_load",
       "+test=config",
       "+test=commit"
     ]

@@ -837,7 +837,9 @@ module lhotse_sbuf_tb;
         beat = wr_queue[p].pop_front();
         if (e == reset_release)
           release_accepts[p] = 1'b1;
-        if (!reset_next)
+        if (reset_next)
+          fail($sformatf("wr%0d beat taken on edge %0d, on which the internal reset acts", p, x));
+        else
           accept_beat(p, beat, x);
       end else if (stall_measure)
         stall_cycles++;
@@ -868,7 +870,9 @@ module lhotse_sbuf_tb;
         rd_accepts[p]++;
         if (e == reset_release)
           release_accepts[2 + p] = 1'b1;
-        if (!reset_next) begin
+        if (reset_next)
+          fail($sformatf("rd%0d request tag %h taken on edge %0d, on which the internal reset acts", p, tag_next[p], x));
+        else begin
           record = '{accepted: x, granted: -1, responded: -1, dropped: NEVER, addr: request.addr,
                      word: request.word, tag: tag_next[p], no_wait: 1'b0};
           reads[p].push_back(record);
@@ -891,7 +895,9 @@ module lhotse_sbuf_tb;
           item = cfg_queue.pop_front();
           if (e == reset_release)
             release_accepts[6] = 1'b1;
-          if (!reset_next)
+          if (reset_next)
+            fail($sformatf("cfg_in packet %h taken on edge %0d, on which the internal reset acts", item.packet, x));
+          else
             accept_packet(item.packet, x);
         end
       end
@@ -1827,6 +1833,45 @@ module lhotse_sbuf_tb;
     read_counters();
   endtask
 
+  // Resets under a transfer offered on every port in every cycle, at phases
+  // spread over the cells, with the last two pulses one and two edges long
+  task automatic test_reset_load();
+    int low_edges;
+    start();
+    prefill(0, 64);
+    for (int c = 0; c < 64; c++)
+      wr_cells.push_back(8'(c));
+
+    for (int round = 0; round < 8; round++) begin
+      low_edges = (round < 6) ? 3 : round - 5;
+      wr_stream[0] = 1'b1;
+      wr_stream[1] = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        rd_mode[p] = 1;
+        for (int c = 0; c < 64; c++)
+          rd_cells[p].push_back(8'(c));
+      end
+      for (int n = 0; n < 120; n++)
+        send(packet(6'(id_drive + 6'd1), 1'b0, 1'b1, 4'(REG_WEIGHT), 16'($urandom)));
+      cycles(40 + 3 * round);
+      @(posedge clk);
+      rst_drive = 1'b0;
+      cycles(low_edges);
+      rst_drive = 1'b1;
+      cycles(8);
+      if (release_accepts != 7'h7F)
+        fail($sformatf("transfers on the first edge after reset, cfg rd3-rd0 wr1-wr0: %b", release_accepts));
+      cycles(20);
+      stop_streams();
+      wait_writes();
+      wait_reads();
+      wait_config();
+      wait_settled();
+    end
+    wr_cells.delete();
+    read_counters();
+  endtask
+
   // ID chain, registers, counters, deferral limit and weights
   task automatic test_config();
     bit [15:0] patterns [6] = '{16'hA5A5, 16'h5A5A, 16'hFFFF, 16'h0000, 16'h00FF, 16'hFF00};
@@ -2139,16 +2184,17 @@ module lhotse_sbuf_tb;
       fail($sformatf("reference model code check found %0d faults", failures));
 
     case (test_name)
-      "workload": test_workload();
-      "peak":     test_peak();
-      "conflict": test_conflict();
-      "latency":  test_latency();
-      "rebuild":  test_rebuild();
-      "ordering": test_ordering();
-      "reset":    test_reset();
-      "config":   test_config();
-      "commit":   test_commit();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":   test_workload();
+      "peak":       test_peak();
+      "conflict":   test_conflict();
+      "latency":    test_latency();
+      "rebuild":    test_rebuild();
+      "ordering":   test_ordering();
+      "reset":      test_reset();
+      "reset_load": test_reset_load();
+      "config":     test_config();
+      "commit":     test_commit();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     cycles(10);
