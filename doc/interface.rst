@@ -60,27 +60,44 @@ The ports are listed in the next table. ``p`` is the port number.
 3. Reset
 ========
 
-``rst_n`` passes through a two-stage synchronizer. When ``rst_n`` is sampled low
-at edge k, the internal reset acts on the registers from edge k + 2 on. When it
-is sampled high again at edge m, edge m + 1 is the last edge with the internal
-reset active, and the registers update normally from edge m + 2.
+``rst_n`` passes through a two-stage synchronizer. The second stage clears the
+ready registers, and a third register behind it drives the internal reset of all
+other registers, so the readies fall one edge before the logic behind them is
+reset. The edges of a reset are given in the next table, for ``rst_n`` first
+sampled low at edge k and first sampled high again at edge m (m >= k + 1).
+
+.. table:: Reset edges
+
+   ======  =============================================================
+   Edge    Event
+   ======  =============================================================
+   k + 2   The readies fall. A transfer is still accepted on this edge.
+   k + 3   First edge on which the internal reset acts
+   m + 2   Last edge on which the internal reset acts. The readies rise.
+   m + 3   First edge with normal updates and the first transfer
+   ======  =============================================================
+
+Every ready is therefore low in the cycle before each edge on which the internal
+reset acts, so no port accepts a transfer on such an edge. A ``rst_n`` pulse
+sampled low on one edge only gives a reset of one edge (k + 3).
 
 While the internal reset is active:
 
-* ``wr{p}_ready``, ``rd{p}_req_ready`` and ``cfg_in_ready`` are low, so no port
-  accepts a transfer.
-* ``rd{p}_rsp_valid`` and ``cfg_out_valid`` are low.
-* Partial cells and queued stripes are dropped. A commit that was granted on the
-  edge before the reset acts is still written, on the first edge of the reset.
+* ``wr{p}_ready``, ``rd{p}_req_ready`` and ``cfg_in_ready`` are low.
+* ``rd{p}_rsp_valid`` and ``cfg_out_valid`` are low, and ``cfg_out_data``,
+  ``rd{p}_rsp_data`` and ``rd{p}_rsp_tag`` keep their values.
+* Partial cells and queued stripes are dropped, including those accepted on
+  edge k + 2. A commit that was granted on the edge before the reset acts is
+  still written, on the first edge of the reset.
 * Read requests held or in flight are dropped and return no response.
-* Configuration registers return to their reset values and counters to zero.
+* Configuration packets held in the block are dropped. Configuration registers
+  return to their reset values and counters to zero.
 * SRAM contents are kept.
 
-The readies rise on edge m + 2, so a transfer offered in the cycle after that
-edge is accepted on edge m + 3. ``cfg_id_out`` is not reset and keeps following
-``cfg_id_in``, so a copy in reset does not disturb the IDs of the copies below
-it. The contents of the SRAMs are unknown at power-up, and a read of a cell that
-was never written returns an unknown value.
+``cfg_id_out`` is not reset and keeps following ``cfg_id_in``, so a copy in
+reset does not disturb the IDs of the copies below it. The contents of the SRAMs
+are unknown at power-up, and a read of a cell that was never written returns an
+unknown value.
 
 4. Write ports
 ==============
@@ -118,8 +135,8 @@ build, allowed range 1 to 3).
 4.2 Ready
 ---------
 
-``wr{p}_ready`` is a register. It is low while the internal reset is active and
-high at every other time, so a write port accepts one beat in every cycle
+``wr{p}_ready`` is a register. It is low from edge k + 2 to edge m + 2 of a reset
+(Section 3) and high at every other time, so a write port accepts one beat in every cycle
 outside reset, at every depth from 1 to 3 and every deferral limit.
 
 4.3 Commit order and visibility
@@ -177,7 +194,8 @@ values of the last response while ``rd{p}_rsp_valid`` is low.
 ``rd{p}_req_ready`` is a register, placed beside the east pins. With N(t) the
 number of requests that the port holds after edge t, and A(t) one when a request
 was accepted on edge t, the ready in the cycle after edge t is high exactly when
-N(t - 1) + A(t) is at most 2 and the internal reset is not active. A port that
+N(t - 1) + A(t) is at most 2, outside the cycles of a reset in which the readies
+are low (Section 3). A port that
 the scheduler serves every cycle therefore accepts a request every cycle.
 
 5.3 Service

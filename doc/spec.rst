@@ -249,7 +249,7 @@ stripes ahead of it in its own queue are older and are due before it, each
 takes at most two cycles from grant to removal, and the other port can take at
 most one commit between two of them.
 
-``wr{p}_ready`` is low only in reset, because a queue always has room when a
+``wr{p}_ready`` is low only at a reset, because a queue always has room when a
 stripe enters it. No stripe enters on an edge after which its port holds three
 words of a cell, so a queue that is full after such an edge t was full before
 it, with a head that was not in flight, since an in-flight head leaves on edge
@@ -288,8 +288,10 @@ test enable.
 
 ``rst_n`` is asynchronous at the pin, passes through a two-stage synchronizer,
 and then acts as a synchronous reset, because ASAP7 has no scan flip-flop with an
-asynchronous reset. Its effects are listed in the interface document
-(Section 3).
+asynchronous reset. The second stage clears the ready registers, and a third
+register behind it resets the rest of the logic one edge later, so no port takes
+a transfer on an edge on which the logic behind it is reset. Its effects and
+edges are listed in the interface document (Section 3).
 
 Scan uses 16 chains of about equal length, with ``scan_in[i]`` on the north
 edge and ``scan_out[i]`` directly below it on the south edge. The chains are

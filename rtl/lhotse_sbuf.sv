@@ -83,12 +83,14 @@ module lhotse_sbuf #(
   // Reset and test
   // ---------------------------------------------------------------------------
 
+  logic ready_rst;
   logic rst;
 
   sbuf_reset_sync u_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ready_rst (ready_rst),
+    .rst       (rst)
   );
 
   // chains are stitched after synthesis
@@ -105,6 +107,7 @@ module lhotse_sbuf #(
 
   sbuf_config u_config (
     .clk           (clk),
+    .ready_rst     (ready_rst),
     .rst           (rst),
     .cfg_in_valid  (cfg_in_valid),
     .cfg_in_data   (cfg_in_data),
@@ -139,6 +142,7 @@ module lhotse_sbuf #(
     .PORT  (0)
   ) u_write_port_0 (
     .clk                 (clk),
+    .ready_rst           (ready_rst),
     .rst                 (rst),
     .wr_valid            (wr0_valid),
     .wr_first            (wr0_first),
@@ -165,6 +169,7 @@ module lhotse_sbuf #(
     .PORT  (1)
   ) u_write_port_1 (
     .clk                 (clk),
+    .ready_rst           (ready_rst),
     .rst                 (rst),
     .wr_valid            (wr1_valid),
     .wr_first            (wr1_first),
@@ -281,6 +286,7 @@ module lhotse_sbuf #(
 
   sbuf_read_port u_read_port_0 (
     .clk          (clk),
+    .ready_rst    (ready_rst),
     .rst          (rst),
     .req_valid    (rd0_req_valid),
     .req_addr     (rd0_req_addr),
@@ -304,6 +310,7 @@ module lhotse_sbuf #(
 
   sbuf_read_port u_read_port_1 (
     .clk          (clk),
+    .ready_rst    (ready_rst),
     .rst          (rst),
     .req_valid    (rd1_req_valid),
     .req_addr     (rd1_req_addr),
@@ -327,6 +334,7 @@ module lhotse_sbuf #(
 
   sbuf_read_port u_read_port_2 (
     .clk          (clk),
+    .ready_rst    (ready_rst),
     .rst          (rst),
     .req_valid    (rd2_req_valid),
     .req_addr     (rd2_req_addr),
@@ -350,6 +358,7 @@ module lhotse_sbuf #(
 
   sbuf_read_port u_read_port_3 (
     .clk          (clk),
+    .ready_rst    (ready_rst),
     .rst          (rst),
     .req_valid    (rd3_req_valid),
     .req_addr     (rd3_req_addr),

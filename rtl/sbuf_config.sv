@@ -4,6 +4,7 @@
 
 module sbuf_config (
   input  logic        clk,
+  input  logic        ready_rst,
   input  logic        rst,
 
   // chain from the copy above
@@ -70,12 +71,22 @@ module sbuf_config (
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       buffer_count  <= 2'd0;
-      cfg_in_ready  <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
       buffer_count  <= count_next;
-      cfg_in_ready  <= count_next != 2'd2;
+    end
+  end
+
+  // high on the last edge of the reset, which empties the buffer even after a
+  // one-edge pulse
+  always_ff @(posedge clk) begin
+    if (ready_rst) begin
+      cfg_in_ready <= 1'b0;
+    end else if (rst) begin
+      cfg_in_ready <= 1'b1;
+    end else begin
+      cfg_in_ready <= count_next != 2'd2;
     end
   end
 
@@ -211,8 +222,10 @@ module sbuf_config (
     end
   end
 
+  // A packet still in the buffer when the reset acts is dropped, so the held
+  // output must not change either.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (pop & ~rst) begin
       cfg_out_data <= packet_next;
     end
   end

@@ -4,6 +4,7 @@
 
 module sbuf_read_port (
   input  logic         clk,
+  input  logic         ready_rst,
   input  logic         rst,
 
   // request pins
@@ -64,10 +65,13 @@ module sbuf_read_port (
     end
   end
 
-  // ready from the count and this edge's acceptance only
+  // ready from the count and this edge's acceptance only, high on the last
+  // edge of the reset, which empties the buffer even after a one-edge pulse
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ready_rst) begin
       req_ready <= 1'b0;
+    end else if (rst) begin
+      req_ready <= 1'b1;
     end else begin
       req_ready <= ~held[2] & ~(held[1] & accept);
     end

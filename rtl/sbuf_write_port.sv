@@ -7,6 +7,7 @@ module sbuf_write_port #(
   parameter int PORT  = 0
 ) (
   input  logic         clk,
+  input  logic         ready_rst,
   input  logic         rst,
 
   // ingress beats
@@ -314,20 +315,22 @@ module sbuf_write_port #(
   // Ready and framing control
   // ---------------------------------------------------------------------------
 
-  // Ready is low only in reset. A port that holds three words with its queue
-  // full has a due head, which the scheduler grants on the next edge or, after
-  // one commit of the other port, on the edge after. The head leaves by the
-  // edge on which a stripe completed by the next beat enters the queue.
   always_ff @(posedge clk) begin
     if (rst) begin
-      held     <= 2'd0;
-      wr_ready <= 1'b0;
-      drop     <= 1'b0;
+      held <= 2'd0;
+      drop <= 1'b0;
     end else begin
-      held     <= held_next;
-      wr_ready <= 1'b1;
-      drop     <= drop_event;
+      held <= held_next;
+      drop <= drop_event;
     end
+  end
+
+  // Ready is low only around reset. A port that holds three words with its
+  // queue full has a due head, which the scheduler grants on the next edge or,
+  // after one commit of the other port, on the edge after. The head leaves by
+  // the edge on which a stripe completed by the next beat enters the queue.
+  always_ff @(posedge clk) begin
+    wr_ready <= ~ready_rst;
   end
 
 endmodule

@@ -290,13 +290,13 @@ module lhotse_sbuf_tb;
     step();
 
   // ===========================================================================
-  // Reset timing, internal reset acts on edge x when rst_n was low on x - 2
+  // Reset timing, internal reset acts on edge x when rst_n was low on x - 3
   // ===========================================================================
 
   function automatic bit reset_acts(longint x);
-    if (x < 2 || !rst_at_edge.exists(x - 2))
+    if (x < 3 || !rst_at_edge.exists(x - 3))
       return 1'b0;
-    return !rst_at_edge[x - 2];
+    return !rst_at_edge[x - 3];
   endfunction
 
   function automatic bit reset_near(longint from, longint to);
@@ -726,7 +726,9 @@ module lhotse_sbuf_tb;
 
   function automatic void monitor(longint e);
     bit in_reset;
+    bit reset_next;
     in_reset = reset_acts(e);
+    reset_next = reset_acts(e + 1);
     if (in_reset)
       reset_seen = 1'b1;
 
@@ -749,19 +751,26 @@ module lhotse_sbuf_tb;
         fail("cfg_out packet withdrawn before it was taken");
     end
 
-    if (in_reset) begin
+    if (reset_next) begin
       if (wr_ready != 2'b00 || rd_req_ready != 4'h0 || cfg_in_ready)
-        fail($sformatf("ready high in reset, wr %b rd %b cfg %b", wr_ready, rd_req_ready, cfg_in_ready));
+        fail($sformatf("ready high before reset edge %0d, wr %b rd %b cfg %b", e + 1, wr_ready, rd_req_ready,
+             cfg_in_ready));
+    end else if (in_reset) begin
+      if (wr_ready != 2'b11 || rd_req_ready != 4'hF || !cfg_in_ready)
+        fail($sformatf("ready low after the last reset edge %0d, wr %b rd %b cfg %b", e, wr_ready, rd_req_ready,
+             cfg_in_ready));
+    end else
+      for (int p = 0; p < 2; p++)
+        if (!wr_ready[p])
+          fail($sformatf("wr%0d_ready low outside reset with %0d words open", p, open_words[p]));
+
+    if (in_reset) begin
       if (rd_rsp_valid != 4'h0 || cfg_out_valid)
         fail($sformatf("valid high in reset, rd %b cfg %b", rd_rsp_valid, cfg_out_valid));
     end else begin
       for (int p = 0; p < 4; p++)
         if (rd_rsp_valid[p])
           check_response(p, e);
-
-      for (int p = 0; p < 2; p++)
-        if (!wr_ready[p])
-          fail($sformatf("wr%0d_ready low outside reset with %0d words open", p, open_words[p]));
 
       if (cfg_out_valid && cfg_pending.size() == 0)
         fail($sformatf("cfg_out_valid with no packet held, data %h", cfg_out_data));
@@ -835,7 +844,7 @@ module lhotse_sbuf_tb;
       if (wr_ready[p]) begin
         beat_t beat;
         beat = wr_queue[p].pop_front();
-        if (e == reset_release)
+        if (x == reset_release)
           release_accepts[p] = 1'b1;
         if (reset_next)
           fail($sformatf("wr%0d beat taken on edge %0d, on which the internal reset acts", p, x));
@@ -868,7 +877,7 @@ module lhotse_sbuf_tb;
         request = rd_queue[p].pop_front();
         accept_ring[p][x % 16] = 1'b1;
         rd_accepts[p]++;
-        if (e == reset_release)
+        if (x == reset_release)
           release_accepts[2 + p] = 1'b1;
         if (reset_next)
           fail($sformatf("rd%0d request tag %h taken on edge %0d, on which the internal reset acts", p, tag_next[p], x));
@@ -893,7 +902,7 @@ module lhotse_sbuf_tb;
         if (cfg_in_ready) begin
           packet_t item;
           item = cfg_queue.pop_front();
-          if (e == reset_release)
+          if (x == reset_release)
             release_accepts[6] = 1'b1;
           if (reset_next)
             fail($sformatf("cfg_in packet %h taken on edge %0d, on which the internal reset acts", item.packet, x));
@@ -1854,10 +1863,19 @@ module lhotse_sbuf_tb;
       for (int n = 0; n < 120; n++)
         send(packet(6'(id_drive + 6'd1), 1'b0, 1'b1, 4'(REG_WEIGHT), 16'($urandom)));
       cycles(40 + 3 * round);
+
+      // short pulses with the chain stalled, so its buffer is full until the reset acts
+      if (low_edges < 3) begin
+        cfg_backpressure = 100;
+        cycles(4);
+      end
       @(posedge clk);
       rst_drive = 1'b0;
       cycles(low_edges);
       rst_drive = 1'b1;
+      if (low_edges < 3)
+        cycles(3);
+      cfg_backpressure = 0;
       cycles(8);
       if (release_accepts != 7'h7F)
         fail($sformatf("transfers on the first edge after reset, cfg rd3-rd0 wr1-wr0: %b", release_accepts));
