@@ -50,9 +50,9 @@ covers it.
                    into every arc, 22 to 40 ps against a 5 ps limit.      driving cell on ``clk``.
    R11   Minor     46,500 cells give a die 210.1 um wide, but the         The west and east regions take what the frozen      The floorplan check at RTL freeze
                    regions need 212.3 um.                                 outline leaves beside the macro row.
-   S1    Serious   In ``shift`` sign-off with ``scan_en`` held at 1 on    In ``shift`` the case value is set on the scan      scripts/scan_timing_check.tcl (all 6,869
-                   the ICG test enables, two chain registers behind       flip-flops' SE pins and the ICG test enables stay   scan flip-flops clocked, each SI with setup
-                   different ICGs have no clock and no hold check.        free, so every scan input keeps a hold check.       and hold, run C1), sign-off hold in ``shift``
+   S1    Serious   In ``shift`` sign-off with ``scan_en`` held at 1 on    In ``shift`` no case value is set on ``scan_en``    scripts/scan_timing_check.tcl (all 6,869
+                   the ICG test enables, two chain registers behind       or the SE pins, so every scan input keeps a hold    scan flip-flops clocked, each SI with setup
+                   different ICGs have no clock and no hold check.        check and the paths from ``scan_en`` are timed.     and hold, run C1), sign-off hold in ``shift``
    S2    Serious   Port 0's older stripe for cell A waits behind its      A completing stripe removes every older stripe for  Bench run ``ordering``, the message model
                    deferral limit while port 1's newer stripe for A       its cell that still waits in either queue. On the
                    commits, and the older one then overwrites it.         same edge port 1 wins.

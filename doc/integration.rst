@@ -221,8 +221,11 @@ parasitics). The sign-off command reads the mean clock arrival at the
 registers as 284.4 ps at SS, 228.4 ps at TT and 198.9 ps at FF; these are
 the latencies that a top level balances its neighbours to. The Liberty
 views of F7 match the routed macro within 0.3 ps at all three corners. The
-macro's own worst hold slack is +7.7 ps at FF, which is the margin left for
-the difference between the views and flat timing at the top.
+macro's own worst hold slack over both modes is the margin left for the
+difference between the views and flat timing at the top. It includes the
+paths from ``scan_en`` to every scan-enable pin and clock-gate test enable,
+which ``shift`` times. On F7 it was +7.7 ps at FF, but that sign-off did
+not time those paths.
 Release 1.1 (run F6e, commit e13d67d) read 284.8, 228.8 and 199.2 ps.
 Release 1.0 (run F5, commit a6287ef) read 311.3, 251.9 and 220.6 ps, and
 runs of the flow in checkouts at other paths build other clock trees (F4:

@@ -303,14 +303,21 @@ chain with an odd number of flip-flops inverts. The SRAMs are not in the
 chains, and their chip enables are held low while ``scan_en`` is high. No chain
 ends on a synchronizer's first stage.
 
+The two modes are signed off at SS and FF, and are given in the next table
+with the value ``scan_en`` has in each. In ``shift`` the constraints leave
+``scan_en`` free, so its paths to every scan-enable pin and to the clock
+gates' test enables are timed for setup and hold, and every gated register
+keeps its clock. Every hold repair of the flow, on the routed database too,
+runs with ``scan_en`` free and so covers both modes.
+
 .. table:: Modes
 
-   ========  ==========  =============  ===============================
-   Mode      Frequency   ``scan_en``    Use
-   ========  ==========  =============  ===============================
-   func      850 MHz     0              Normal operation
-   shift     100 MHz     1              Scan shift through the chains
-   ========  ==========  =============  ===============================
+   ========  ==========  ====================  ===============================
+   Mode      Frequency   ``scan_en``           Use
+   ========  ==========  ====================  ===============================
+   func      850 MHz     0                     Normal operation
+   shift     100 MHz     1 in use, timed free  Scan shift through the chains
+   ========  ==========  ====================  ===============================
 
 9. Size
 =======

@@ -22,11 +22,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # -----------------------------------------------------------------------------
 # Scan enable
 # -----------------------------------------------------------------------------
-# Shift holds the scan flops' SE pins at 1 and leaves the scan_en port free.
-# An ICG whose test enable is held at 1 passes no clock in OpenSTA, which
-# would leave every gated scan flop without setup and hold checks.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# scan_en has no case value here, so its paths to the scan flops' SE pins
+# and to the clock gates' test enables are timed for setup and hold. Held at
+# 1, it would stop every clock gate in OpenSTA and leave the gated flops
+# without a clock edge, and held SE pins would hide its paths.
 
 # -----------------------------------------------------------------------------
 # Drivers and loads

@@ -64,8 +64,10 @@ report_tns -max -digits 1
 # -----------------------------------------------------------------------------
 # Setup, then hold, at both corners
 # -----------------------------------------------------------------------------
-# scan_en is free in this SDC, so shift paths get hold repair too. The SRAM
-# inputs need 50 ps of hold at every corner, which the Liberty view carries.
+# scan_en is free in this SDC, so the shift paths and the paths from scan_en
+# to the scan-enable pins and clock-gate test enables, which the shift mode
+# times, get hold repair too. The SRAM inputs need 50 ps of hold at every
+# corner, which the Liberty view carries.
 # The hold repair gets a raised buffer limit and an iteration bound (which
 # it ran past on run C2), and the endpoints that it leaves get a delay
 # buffer each by hold_patch.tcl. The inputs get their delay at the pins

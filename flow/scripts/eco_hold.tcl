@@ -160,19 +160,16 @@ if { $::eco_electrical_misses > 0 } {
   utl::info FLW 823 "No slew or capacitance miss on the extracted parasitics: design repair left out"
 }
 repair_timing_helper -setup
-# Hold is repaired in the two modes that sign-off times, one after the
-# other: func with scan_en held at 0 (data inputs) and shift with it held at
-# 1 (scan inputs). With scan_en left free, as in the flow's constraints, the
-# repair also buffered the paths from scan_en to the scan-enable pins, which
-# no mode times (on run F6, three endpoints of write port 0 at up to
-# -17.5 ps at FF, against -0.4 ps, the worst that sign-off times).
-foreach { mode level } { func 0 shift 1 } {
-  set_case_analysis $level [get_ports scan_en]
-  utl::info FLW 824 "Hold repair in mode $mode (scan_en at $level)"
-  repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS) \
-    -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
-  unset_case_analysis [get_ports scan_en]
-}
+# Hold is repaired in one pass with scan_en free, as in the flow's
+# constraints. Both sign-off modes have the same minimum delays and hold
+# uncertainty, func only removes paths by holding scan_en at 0, and shift
+# leaves it free, so this pass sees every hold check of both, the paths from
+# scan_en to the scan-enable pins and every gated register included. Holding
+# scan_en at 1 would stop the clock gates in OpenSTA. Setup stays protected
+# at the functional period.
+utl::info FLW 824 "Hold repair with scan_en free (func and shift)"
+repair_timing_helper -hold -max_iterations $::env(ECO_HOLD_MAX_ITERATIONS) \
+  -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 eco_step "repair"
 
 # Only new and resized cells may move: the first attempt (run E1) let the

@@ -8,7 +8,9 @@
 # over 1,000 iterations (run G1). It is given GRT_HOLD_MAX_ITERATIONS and a
 # raised buffer limit, although the iteration bound did not stop it after
 # the tree (run C2), and hold_patch.tcl mends the endpoints that it leaves.
-# Slew and capacitance are repaired once more after the last route.
+# As after the tree, scan_en is free in the SDC, so the repair sees its paths
+# to the scan-enable pins. Slew and capacitance are repaired once more after
+# the last route.
 # Whatever is left is reported here and judged by sign-off.
 
 proc grt_repair_route { report } {
