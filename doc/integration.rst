@@ -51,8 +51,19 @@ The views handed to the top level are listed in the next table.
                  and lhotse_sbuf_FF.spef, scripts/write_spef.tcl). The platform's
                  RC rules hold one process model, so both files are the same
                  extraction.
-   SDC           ``func`` and ``shift`` constraints (flow/constraints/func.sdc and
-                 shift.sdc, which read lhotse_sbuf.sdc).
+   SDC           ``func`` and ``shift`` constraints at SS and FF
+                 (lhotse_sbuf_func_SS.sdc, lhotse_sbuf_func_FF.sdc,
+                 lhotse_sbuf_shift_SS.sdc and lhotse_sbuf_shift_FF.sdc), written
+                 from the routed macro by scripts/write_handoff_sdc.tcl. Each
+                 holds the constraints of flow/constraints/func.sdc or shift.sdc
+                 with the clock propagated and the port delays counted from the
+                 register nearest the mean clock arrival at its corner, named by
+                 ``-reference_pin``. Its comment gives that mean arrival. Each
+                 file reads in a plain OpenSTA session (``sta``) with the
+                 netlist, the kit's and the SRAM's Liberty files and the SPEF of
+                 its corner, and gives the same setup and hold slack there as
+                 the flow's own constraints, worst and at every port, within
+                 0.01 ps (project check handoff_sdc).
    Pin order     flow/pins/lhotse_sbuf.pins, the edge, layer and position of every
                  signal pin.
    Scan chains   scan_chains.txt, every chain from ``scan_in`` to ``scan_out`` with

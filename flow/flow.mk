@@ -153,6 +153,9 @@ final-image:
 # -----------------------------------------------------------------------------
 # One openroad session for each Liberty corner, since with several corners
 # loaded every view takes the slow clock-to-output. The three run side by side.
+# The SDC of each mode is written for each SPEF corner from the flow's, with
+# the register that at_mean_arrival picks on the routed macro named in place
+# of the sign-off helper, which the integrator does not have.
 HANDOFF = $(FLOW_ROOT)/build/handoff
 
 views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
@@ -177,8 +180,12 @@ views: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	  $(FLOW_CHECKS)/write_spef.tcl
 	cd $(FLOW_ROOT) && python3 scripts/scan_chains.py $(FLOW_RESULTS)/6_final.v \
 	  --description $(HANDOFF)/scan_chains.txt
-	cp $(FLOW_DIR)/constraints/lhotse_sbuf.sdc $(FLOW_DIR)/constraints/func.sdc \
-	  $(FLOW_DIR)/constraints/shift.sdc $(HANDOFF)/
+	rm -f $(HANDOFF)/lhotse_sbuf.sdc $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/lhotse_sbuf_*_*.sdc
+	for mode in func shift; do for corner in SS FF; do \
+	  (cd $(FLOW_ROOT) && MODE=$$mode CORNER=$$corner ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF=$(HANDOFF) \
+	    SPEF=$(HANDOFF)/lhotse_sbuf_$$corner.spef openroad -no_init -no_splash -threads 1 -exit \
+	    -log $(FLOW_REPORTS)/handoff_sdc_$${mode}_$$corner.log $(FLOW_CHECKS)/write_handoff_sdc.tcl) || exit 1; \
+	done; done
 	cp $(FLOW_DIR)/pins/lhotse_sbuf.pins $(HANDOFF)/
 
 flow-clean:

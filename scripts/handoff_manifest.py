@@ -25,9 +25,14 @@ VIEWS = [
      "scripts/write_spef.tcl (make views). The platform's RC rules hold one process model, so the SS and FF "
      "files are the same extraction."),
     ("SPEF FF", "lhotse_sbuf_FF.spef", "scripts/write_spef.tcl (make views)"),
-    ("SDC", "lhotse_sbuf.sdc", "flow/constraints/lhotse_sbuf.sdc, copied by make views"),
-    ("SDC func", "func.sdc", "flow/constraints/func.sdc, copied by make views"),
-    ("SDC shift", "shift.sdc", "flow/constraints/shift.sdc, copied by make views"),
+    ("SDC func SS", "lhotse_sbuf_func_SS.sdc",
+     "scripts/write_handoff_sdc.tcl, MODE=func CORNER=SS (make views), from flow/constraints/func.sdc "
+     "read on the routed macro. The port delays name the register nearest the mean clock arrival at SS "
+     "as their -reference_pin, so the file needs no sign-off helper."),
+    ("SDC func FF", "lhotse_sbuf_func_FF.sdc", "scripts/write_handoff_sdc.tcl, MODE=func CORNER=FF (make views)"),
+    ("SDC shift SS", "lhotse_sbuf_shift_SS.sdc",
+     "scripts/write_handoff_sdc.tcl, MODE=shift CORNER=SS (make views), from flow/constraints/shift.sdc"),
+    ("SDC shift FF", "lhotse_sbuf_shift_FF.sdc", "scripts/write_handoff_sdc.tcl, MODE=shift CORNER=FF (make views)"),
     ("Pin order", "lhotse_sbuf.pins", "flow/pins/lhotse_sbuf.pins, copied by make views"),
     ("Scan chains", "scan_chains.txt", "scripts/scan_chains.py --description (make views)"),
     ("Sign-off report", "signoff/report.json", "signoff run signoff/lhotse_sbuf.toml (make signoff)"),

@@ -47,6 +47,9 @@ for corner in SS TT FF; do
   check "liberty_$corner" bash scripts/compare_liberty.sh "$corner" "build/handoff/lhotse_sbuf_$corner.lib"
 done
 
+# Hand-off SDC against the flow's, on the hand-off views
+check handoff_sdc python3 scripts/check_handoff_sdc.py build/handoff
+
 # Streaming at the other queue depths
 check depths bash tests/run_depths.sh
 
