@@ -51,8 +51,19 @@ The views handed to the top level are listed in the next table.
                  and lhotse_sbuf_FF.spef, scripts/write_spef.tcl). The platform's
                  RC rules hold one process model, so both files are the same
                  extraction.
-   SDC           ``func`` and ``shift`` constraints (flow/constraints/func.sdc and
-                 shift.sdc, which read lhotse_sbuf.sdc).
+   SDC           ``func`` and ``shift`` constraints at SS and FF
+                 (lhotse_sbuf_func_SS.sdc, lhotse_sbuf_func_FF.sdc,
+                 lhotse_sbuf_shift_SS.sdc and lhotse_sbuf_shift_FF.sdc), written
+                 from the routed macro by scripts/write_handoff_sdc.tcl. Each
+                 holds the constraints of flow/constraints/func.sdc or shift.sdc
+                 with the clock propagated and the port delays counted from the
+                 register nearest the mean clock arrival at its corner, named by
+                 ``-reference_pin``. Its comment gives that mean arrival. Each
+                 file reads in a plain OpenSTA session (``sta``) with the
+                 netlist, the kit's and the SRAM's Liberty files and the SPEF of
+                 its corner, and gives the same setup and hold slack there as
+                 the flow's own constraints, worst and at every port, within
+                 0.01 ps (project check handoff_sdc).
    Pin order     flow/pins/lhotse_sbuf.pins, the edge, layer and position of every
                  signal pin.
    Scan chains   scan_chains.txt, every chain from ``scan_in`` to ``scan_out`` with
@@ -228,8 +239,11 @@ parasitics). The sign-off command reads the mean clock arrival at the
 registers as 284.4 ps at SS, 228.4 ps at TT and 198.9 ps at FF; these are
 the latencies that a top level balances its neighbours to. The Liberty
 views of F7 match the routed macro within 0.3 ps at all three corners. The
-macro's own worst hold slack is +7.7 ps at FF, which is the margin left for
-the difference between the views and flat timing at the top.
+macro's own worst hold slack over both modes is the margin left for the
+difference between the views and flat timing at the top. It includes the
+paths from ``scan_en`` to every scan-enable pin and clock-gate test enable,
+which ``shift`` times. On F7 it was +7.7 ps at FF, but that sign-off did
+not time those paths.
 Release 1.1 (run F6e, commit e13d67d) read 284.8, 228.8 and 199.2 ps.
 Release 1.0 (run F5, commit a6287ef) read 311.3, 251.9 and 220.6 ps, and
 runs of the flow in checkouts at other paths build other clock trees (F4:
