@@ -141,6 +141,10 @@ export CLOCK_PAD_STAGE_PS     = 20
 export CLOCK_PAD_WINDOW_PS    = 12
 export CLOCK_PAD_ROUNDS       = 3
 
+# Then every subtree whose latest sink lies more than 16 ps below the branch
+# target gets delay buffers too (clock_tune.tcl: raise_early).
+export CLOCK_LEAF_WINDOW_PS   = 16
+
 # Chains are stitched by place after global placement, then restitched in
 # the order of the clock tree once it is built (flow/scripts/scan_restitch.tcl,
 # from cts_repair.tcl).

@@ -4,6 +4,7 @@
 
 namespace eval clock_tune {
   variable count 0
+  variable target ""
 }
 
 proc clock_tune::setting { name default } {
@@ -145,6 +146,7 @@ proc clock_tune::pad { iterm master_name } {
 }
 
 proc clock_tune::balance { before after } {
+  variable target
   set window [setting CLOCK_PAD_WINDOW_PS 12]
   set stage  [setting CLOCK_PAD_STAGE_PS 20]
   set rounds [setting CLOCK_PAD_ROUNDS 3]
@@ -194,5 +196,76 @@ proc clock_tune::balance { before after } {
     eval $after
   }
   utl::info FLW 988 "Clock branches balanced with $added delay buffers"
+  return $added
+}
+
+# -----------------------------------------------------------------------------
+# Early subtrees below the branches
+# -----------------------------------------------------------------------------
+# A branch's centre can match the target while part of it is far earlier:
+# a clock gate whose 128 registers spread over 80 x 80 um reached its near
+# leaves about 50 ps before the rest of the tree on global-route parasitics
+# (write port 0's word registers, the earliest sinks of run F8 and of the
+# tree behind it). Going down from each branch, a clock cell whose latest
+# sink lies more than CLOCK_LEAF_WINDOW_PS below the branch target gets a
+# chain of delay buffers in front of it, one for each whole stage of the
+# gap, so that no sink moves past the target. The latest sink is used, not
+# the centre, so one chain serves the whole subtree.
+
+proc clock_tune::early_cells { iterm limit stage } {
+  set inst [$iterm getInst]
+  if { ![passes_clock $inst] } {
+    return {}
+  }
+  set below [branch_arrivals $iterm]
+  if { [llength $below] == 0 } {
+    return {}
+  }
+  set latest [lindex [lsort -real $below] end]
+  if { $latest < $limit } {
+    return [list $iterm [expr { max(1, int(($limit - $latest) / $stage) + 1) }]]
+  }
+  set found {}
+  foreach load [[[output_iterm $inst] getNet] getITerms] {
+    if { ![$load isOutputSignal] } {
+      lappend found {*}[early_cells $load $limit $stage]
+    }
+  }
+  return $found
+}
+
+proc clock_tune::raise_early { before after } {
+  variable target
+  set window [setting CLOCK_LEAF_WINDOW_PS 16]
+  set stage  [setting CLOCK_PAD_STAGE_PS 20]
+  set rounds [setting CLOCK_PAD_ROUNDS 3]
+  set buffer [setting CLOCK_PAD_BUFFER BUFx4_ASAP7_75t_SL]
+  if { $target eq "" } {
+    utl::error FLW 832 "Early subtrees raised before the branches were balanced"
+  }
+  set limit [expr { $target - $window }]
+  set added 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set early {}
+    foreach iterm [branch_pins] {
+      lappend early {*}[early_cells $iterm $limit $stage]
+    }
+    if { [llength $early] == 0 } {
+      break
+    }
+    eval $before
+    set round_added 0
+    foreach { iterm buffers } $early {
+      for { set i 0 } { $i < $buffers } { incr i } {
+        pad $iterm $buffer
+        incr round_added
+      }
+    }
+    incr added $round_added
+    utl::info FLW 833 [format "Early subtrees round %d: %d below %.1f ps padded with %d buffers" \
+                         $round [expr { [llength $early] / 2 }] $limit $round_added]
+    eval $after
+  }
+  utl::info FLW 834 "Early subtrees raised with $added delay buffers"
   return $added
 }

@@ -20,7 +20,8 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 # The branches below the trunk's taps are balanced on global-route
 # parasitics, which put the write ports' trees 20 to 60 ps later than the
-# placement estimate (clock_tune.tcl). Derates are left out while balancing.
+# placement estimate, and then the early subtrees inside each branch are
+# raised (clock_tune.tcl). Derates are left out while balancing.
 # The routes serve only the estimate, and global routing runs again in its
 # own stage.
 source [file join [file dirname [info script]] leaf_move.tcl]
@@ -33,6 +34,10 @@ unset_timing_derate
 global_route -allow_congestion
 estimate_parasitics -global_routing
 clock_tune::balance { global_route -start_incremental } {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+clock_tune::raise_early { global_route -start_incremental } {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
