@@ -46,7 +46,8 @@
       "+test=ordering",
       "+test=reset",
       "+test=config",
-      "+test=commit"
+      "+test=commit",
+      "+test=requeue"
     ]
   },
   "spec": "doc/spec.rst",

@@ -450,19 +450,12 @@ package sbuf_ref_pkg;
       entry_t   kept [$];
       longint   aged;
 
-      // Older stripes of the addr that can still be waiting are removed when
-      // the new one enters on done + 1. One granted on that edge is written.
-      foreach (history[addr][i]) begin
-        entry_t old;
-        old = history[addr][i];
-        if (!old.unknown && !old.maybe && old.latest > done) begin
-          if (old.done + FIRST_COMMIT <= done + 2)
-            old.maybe = 1'b1;
-          else
-            continue;
-        end
-        kept.push_back(old);
-      end
+      // Port 0's stripe of the same edge never enters its queue. An older
+      // stripe that the new one removes keeps its deadline, because the new
+      // stripe takes over its age and must be written by then.
+      foreach (history[addr][i])
+        if (history[addr][i].unknown || history[addr][i].done != done)
+          kept.push_back(history[addr][i]);
       history[addr] = kept;
 
       // a removed stripe hands its age on

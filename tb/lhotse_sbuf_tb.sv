@@ -1234,7 +1234,7 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
-  // Rewrite behind another stripe, whose head becomes due with the rewrite's age
+  // Rewrite behind another stripe, which it passes with the age it takes over
   task automatic timed_rewrite_behind(int p, int addr, int other, int limit);
     cell_t  old_data [2];
     cell_t  new_data [2];
@@ -1252,8 +1252,8 @@ module lhotse_sbuf_tb;
     placed(p, first + 13);
     place_cell(p, 8'(addr), new_data[0], first + 20);
     placed(p, first + 23);
-    expect_commit(other, first + limit + 5, first + limit + 5, old_data[1], new_data[1]);
-    expect_commit(addr, first + limit + 6, first + limit + 7, old_data[0], new_data[0]);
+    expect_commit(addr, first + limit + 5, first + limit + 5, old_data[0], new_data[0]);
+    expect_commit(other, first + limit + 15, first + limit + 15, old_data[1], new_data[1]);
     close_checks();
   endtask
 
@@ -1290,6 +1290,35 @@ module lhotse_sbuf_tb;
     // The rewrite is allowed one more edge, because the design raises its due flag a
     // cycle after it takes over an age that is already past the limit.
     expect_commit(addr[last_port], done + limit + 3, done + limit + 4, old_data[last_port], rewrite);
+    close_checks();
+  endtask
+
+  // Both ports stream from one edge, port 0 cells x, a, b, x and port 1 cells
+  // c, d, x. Port 1's stripe of x takes over the age of port 0's first one and
+  // goes ahead of d, right behind c of the same age. Port 0's second stripe of
+  // x enters after the grant of port 1's and keeps its own age.
+  task automatic timed_requeue(int x, int a, int b, int c, int d, int limit);
+    cell_t  old_data;
+    cell_t  rewrite;
+    cell_t  newest;
+    longint first;
+    watch(x, a, b, c);
+    cycles(8);
+    old_data = settled_data(x);
+    rewrite = random_data::stripe();
+    newest = random_data::stripe();
+    first = edge_count + 3;
+    place_cell(0, 8'(x), random_data::stripe(), first);
+    write_cell(0, 8'(a), random_data::stripe());
+    write_cell(0, 8'(b), random_data::stripe());
+    write_cell(0, 8'(x), newest);
+    place_cell(1, 8'(c), random_data::stripe(), first);
+    write_cell(1, 8'(d), random_data::stripe());
+    write_cell(1, 8'(x), rewrite);
+    placed(0, first + 15);
+    placed(1, first + 11);
+    expect_commit(x, first + limit + 6, first + limit + 6, old_data, rewrite, -1, first + limit + 16);
+    expect_commit(x, first + limit + 17, first + limit + 17, rewrite, newest, first + limit + 7);
     close_checks();
   endtask
 
@@ -2045,6 +2074,53 @@ module lhotse_sbuf_tb;
     read_counters();
   endtask
 
+  // Rewrites of one cell on both ports behind waiting reads, first in a fixed
+  // order, then random at several deferral limits
+  task automatic test_requeue();
+    localparam int CELLS = 24;
+    localparam int LENGTH = 900;
+    int limits [6];
+    limits = '{8, 9, 30, 8, 9, 2};
+    start();
+    prefill(0, CELLS);
+
+    // carried age behind younger stripes
+    cfg_write(REG_DEFER, 16'd10);
+    wait_config();
+    cycles(4);
+    timed_requeue(0, 1, 2, 3, 4, 10);
+    stop_streams();
+    wait_reads();
+
+    // random rewrites, read ports 0 to 2 on cell 0
+    foreach (limits[n]) begin
+      cfg_write(REG_DEFER, 16'(limits[n]));
+      wait_config();
+      cycles(4);
+
+      for (int p = 0; p < 4; p++) begin
+        rd_mode[p] = 1;
+        rd_word[p] = (n % 2 == 0) ? p : -1;
+        rd_cells[p].delete();
+        for (int c = 0; c < ((p == 3) ? CELLS : 1); c++)
+          rd_cells[p].push_back(8'(c));
+      end
+
+      // cell 0 in half of the stripes
+      repeat (LENGTH) begin
+        for (int p = 0; p < 2; p++)
+          if (wr_queue[p].size() < 4)
+            queue_cell(p, 8'($urandom_range(1) ? 0 : $urandom_range(CELLS - 1, 1)), random_data::stripe());
+        @(posedge clk);
+      end
+      stop_streams();
+      wait_writes();
+      wait_reads();
+      wait_settled();
+    end
+    read_counters();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2148,6 +2224,7 @@ module lhotse_sbuf_tb;
       "reset":    test_reset();
       "config":   test_config();
       "commit":   test_commit();
+      "requeue":  test_requeue();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
