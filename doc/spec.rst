@@ -206,9 +206,9 @@ port and takes part again in the next cycle.
 ===============================
 
 Each write port has a beat assembly register of four words and a queue of
-``STRIPE_QUEUE_DEPTH`` complete stripes, oldest first. A stripe completes on the
-edge that accepts its beat 3, and it enters the queue on the next edge (T + 1
-for a stripe that completes on edge T). The queue and its cancel logic are
+``STRIPE_QUEUE_DEPTH`` complete stripes. A stripe completes on the edge that
+accepts its beat 3, and it enters the queue on the next edge (T + 1 for a
+stripe that completes on edge T). The queue and its cancel logic are
 therefore fed by registers only, and no write-port input reaches either port's
 queue in the cycle in which it arrives. The words and the address stay in the
 assembly register for that cycle, because the next cell can overwrite them on
@@ -230,9 +230,17 @@ the older stripe's age. So does a stripe that enters its queue on the edge that
 registers the grant of an older stripe of its cell at its own port's head, which
 is then written anyway, so the newer stripe is due at once. Without this, two
 ports that keep rewriting one cell faster than the deferral limit would restart
-the age on every stripe and the cell would never be committed. Every stripe
-behind the head is younger than the head unless it took over an age, so a port's
-head is due when any of its stripes is due.
+the age on every stripe and the cell would never be committed.
+
+Behind the head, a queue is kept in order of age, oldest first. A new stripe
+is placed behind every stripe of its queue whose age is at least the age that
+it carries, and ahead of the younger ones, which move one entry back. A stripe
+that starts at age 1 therefore goes to the tail, and a stripe that took over an
+age never waits for a younger stripe other than the head. The head keeps its
+entry, because its grant may be registered on the edge on which the new stripe
+enters, with its address already in the grant registers. Only a stripe that
+took over an age can be older than the head, so a port's head is due when any
+of its stripes is due.
 
 A write port learns that its head was granted only one cycle after the grant
 is registered. When an entering stripe removes the head of its queue, the
@@ -243,11 +251,16 @@ later, and a stripe that took over the removed head's age is granted one edge
 later than its age alone would allow. The bound below includes this cycle.
 
 A stripe that completes on edge T is committed on or after edge T + 3 and on or
-before edge T + max(L, 1) + 2D + 2, with D the queue depth. It becomes due on
-edge T + max(L, 1) at the latest, since it is in its queue from edge T + 1. The
-stripes ahead of it in its own queue are older and are due before it, each
+before edge T + max(L, 1) + 2D + 2, with D the queue depth. A stripe that
+removes it and takes over its age is committed by the same edge. The age
+becomes due on edge T + max(L, 1) at the latest, since the stripe is in its
+queue from edge T + 1. The stripes ahead of the one that holds the age are the
+head and stripes at least as old, so every one of them is due while it is due,
+and the port's head stays due until that stripe is written. Each stripe ahead
 takes at most two cycles from grant to removal, and the other port can take at
-most one commit between two of them.
+most one commit between two of them. The requeue run of the testbench checks
+the bound with both ports rewriting one cell at random, including ages carried
+from one queue to the other, at every depth from 1 to 3.
 
 ``wr{p}_ready`` is low only in reset, because a queue always has room when a
 stripe enters it. No stripe enters on an edge after which its port holds three

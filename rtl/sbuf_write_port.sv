@@ -149,6 +149,7 @@ module sbuf_write_port #(
 
   logic         cancel      [DEPTH];
   logic         survive     [DEPTH];
+  logic         behind      [DEPTH];
   logic [1:0]   position    [DEPTH];
   logic [7:0]   aged        [DEPTH];
   logic         valid_next  [DEPTH];
@@ -185,17 +186,6 @@ module sbuf_write_port #(
       survive[i] = entry_valid[i] & ~cancel[i];
     end
     survive[0] = entry_valid[0] & ~cancel[0] & ~commit;
-  end
-
-  // target entry of each survivor and of the new stripe
-  always_comb begin
-    logic [1:0] slot;
-    slot = {1'b0, hold_head};
-    for (int j = 0; j < DEPTH; j++) begin
-      position[j] = slot;
-      slot = slot + {1'b0, survive[j]};
-    end
-    incoming_position = slot;
   end
 
   always_comb begin
@@ -238,6 +228,29 @@ module sbuf_write_port #(
 
   assign incoming_due = incoming_age >= defer_limit;
 
+  // Ages fall from entry 1 to the tail. A new stripe that took over an age
+  // goes ahead of every survivor younger than that age behind the head, and
+  // those survivors move one entry back. The head stays, because it may be
+  // granted on this edge with its address already in the grant registers.
+  always_comb begin
+    behind[0] = 1'b0;
+    for (int j = 1; j < DEPTH; j++) begin
+      behind[j] = survive[j] & incoming & (aged[j] < inherited_age);
+    end
+  end
+
+  // target entry of each survivor and of the new stripe
+  always_comb begin
+    logic [1:0] slot;
+    slot              = {1'b0, hold_head};
+    incoming_position = {1'b0, hold_head};
+    for (int j = 0; j < DEPTH; j++) begin
+      position[j]       = slot + {1'b0, behind[j]};
+      slot              = slot + {1'b0, survive[j]};
+      incoming_position = incoming_position + {1'b0, survive[j] & ~behind[j]};
+    end
+  end
+
   // next contents of each entry
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -256,7 +269,7 @@ module sbuf_write_port #(
       end
 
       for (int j = 1; j < DEPTH; j++) begin
-        if ((j > i) & survive[j] & (position[j] == 2'(i))) begin
+        if (((j > i) | (j == i - 1)) & survive[j] & (position[j] == 2'(i))) begin
           valid_next[i] = 1'b1;
           load[i]       = 1'b1;
           addr_next[i]  = entry_addr[j];

@@ -1,6 +1,6 @@
 #!/bin/bash
 # =============================================================================
-# run_depths.sh : streaming workload at stripe queue depths 1 and 3
+# run_depths.sh : workload and requeue runs at queue depths 1 to 3
 # =============================================================================
 set -euo pipefail
 
@@ -23,7 +23,7 @@ sources=$(python3 -c 'import json; d = json.load(open("design.json")); print(" "
 top_file=rtl/lhotse_sbuf.sv
 [ -f "$top_file" ] || fail "$top_file not found"
 
-for depth in 1 3; do
+for depth in 1 2 3; do
   dir=$build/depth$depth
   rm -rf "$dir"
   mkdir -p "$dir"
@@ -60,6 +60,17 @@ for depth in 1 3; do
   [ -n "$stalls" ] || fail "depth $depth printed no stall figure"
   [ "$stalls" = 0 ] || fail "depth $depth stalled the write ports for $stalls cycles"
   grep -E '^FIGURE' "$dir/run.log" | sed "s/^/depth $depth: /"
+
+  # commit bound of interface Section 4.3 on random rewrites from both ports
+  for seed in 1 2 3; do
+    log=$dir/requeue_$seed.log
+    echo "run_depths: requeue at depth $depth, seed $seed"
+    timeout 600 "$dir/obj/sim" +test=requeue +depth=$depth +seed=$seed +period_ns=1.176 > "$log" 2>&1 \
+      || fail "depth $depth requeue run failed, see $log"
+    verdict=$(sed -n -e '/^- .*Verilog \$finish/q' -e '/^- S i m u l a t i o n/q' -e p "$log" | tail -n 1)
+    [ "$verdict" = "BENCH PASS" ] || fail "depth $depth requeue did not pass, see $log"
+    ! grep -q "BENCH FAIL" "$log" || fail "depth $depth requeue reported a failure, see $log"
+  done
 done
 
 echo "run_depths: PASS"
