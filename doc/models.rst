@@ -149,7 +149,10 @@ ports reaches it. With every source counted as usable, that copy fails "bank
 granted at two cells in one cycle" after 7,234 states (three threads). The
 correct three-port copy did not finish within 290 s, nor within 100 s with the
 search bounded to five edges (four threads each), so the rule itself is not
-proved. Weights other than 1 and configuration writes are not modelled.
+proved. Weights other than 1 and configuration writes are not modelled. A
+stripe always enters at age 1, so the takeover of a removed stripe's age and
+the order of a queue by age are not modelled either. The requeue run of the
+testbench checks them at depths 1 to 3.
 
 4. Results
 ==========
