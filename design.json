@@ -47,7 +47,8 @@
       "+test=reset",
       "+test=reset_load",
       "+test=config",
-      "+test=commit"
+      "+test=commit",
+      "+test=requeue"
     ]
   },
   "spec": "doc/spec.rst",
