@@ -519,7 +519,12 @@ cts_repair.tcl):
 5. The design is routed globally. Each branch whose middle arrival is more
    than 12 ps earlier than the latest branch's gets a chain of BUFx4 SLVT delay
    buffers. Up to three rounds, with incremental global routing between them,
-   add what the first estimate missed.
+   add what the first estimate missed. Then, going down from each branch,
+   every clock cell whose latest sink is more than 16 ps earlier than that
+   target gets such a chain too, one buffer for each whole 20 ps of the gap
+   and one more. A clock gate whose registers spread over 80 um reaches its
+   near leaves about 50 ps before its far ones, which branch centres do not
+   show.
 6. The scan chains are restitched in the order of the tree, the SDC is read
    again, so that the port budgets count from the tuned tree's mean arrival,
    setup is repaired, the inputs get their hold delay cells (Section 10.6),

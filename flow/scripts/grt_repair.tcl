@@ -13,10 +13,26 @@
 # the last route.
 # Whatever is left is reported here and judged by sign-off.
 
+# The incremental routes may end with overflow, since the next repair moves
+# cells again. On run F9 the route after the first design repair (800
+# buffers) stopped with GRT-0116 on 5 gcells of write port 0 with an
+# overflow of 1 each, where the full route had reached none after 16
+# congestion iterations. The overflow of the last route is judged below.
 proc grt_repair_route { report } {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
+proc grt_repair_overflow { report } {
+  set file $::env(REPORTS_DIR)/$report
+  if { ![file exists $file] } {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
 }
 
 set_propagated_clock [all_clocks]
@@ -51,6 +67,17 @@ estimate_parasitics -global_routing
 utl::info FLW 821 "Pins over the slew limit before the last design repair: [sta::max_slew_violation_count], over the capacitance limit: [sta::max_capacitance_violation_count]"
 repair_design_helper
 grt_repair_route congestion_post_repair_slew.rpt
+
+# Detailed routing starts with no overflow: where the last incremental route
+# left some, the whole design is routed again with the congestion iterations
+# of the first route, and that route stops the flow if it ends congested.
+set overflow [grt_repair_overflow congestion_post_repair_slew.rpt]
+utl::info FLW 835 "Congested gcells after the last incremental route: $overflow"
+if { $overflow > 0 } {
+  global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_reroute.rpt
+  utl::info FLW 836 "Design routed again: congested gcells [grt_repair_overflow congestion_post_repair_reroute.rpt]"
+}
 
 estimate_parasitics -global_routing
 utl::info FLW 822 "Pins over the slew limit after the last design repair: [sta::max_slew_violation_count], over the capacitance limit: [sta::max_capacitance_violation_count]"
