@@ -24,50 +24,75 @@ e13d67d (F6e).
 
 ## Status
 
-**Release 1.2 is signed off. Run F7 is one `make signoff` of commit 4e9443e
-in a clean clone with an empty `build/` and the pinned threads (stages at 8,
-detailed routing and the routed-database repair at 14, `signoff run` at 8
-jobs), from 18:37 to 23:09 on 2026-12-23: it reached GDS through the
-routed-database repair and gave `SIGNOFF PASS`, 29 checks passed, record 21
-of 21, and the project's own checks passed, 11 of 11
-(`runs/signoff_F7.log`). `signoff run signoff/lhotse_sbuf.toml --release`
-then ran on F7's build at the same commit and gave `SIGNOFF PASS`, 29
-passed, nothing open (`runs/signoff_F7_release.log`).**
-Every figure in the table below is from F7, and the run is recorded in
-`runs/release_build.rst`, section 14.
+**Release 1.2 (commit 4e9443e, run F7) is the last signed-off layout.** It
+gave `SIGNOFF PASS` in one `make signoff` and again with `--release`
+(`runs/signoff_F7.log`, `runs/signoff_F7_release.log`). The table of targets
+below is from F7, and F7 is recorded in `runs/release_build.rst`, section 14.
 
-F7 ran in a clone at F6's path (`/work/release8`), since runs repeat only at
-one path (section 11). Its stages repeated F6's through global route, with
-the same log figures; its detailed route read the same design in another
-internal order (the supply pin order after placement) and took another
-path, so its routed figures differ from those of release 1.1 (run F6e) by
-less than 0.2% (cell area 6,987.2 against 6,985.7 um2, wire 474,575 against
-474,603 um, setup +9.3 against +10.3 ps at SS, hold +7.7 ps at FF in both).
+The current commit is not signed off. Since release 1.2 the design and the
+flow have these changes, each with its test:
 
-After commit 4e9443e the flow changed (commit a88fa62): each input that
-misses hold gets up to four delay cells between its pin and its port buffer
-before the hold repair after the tree, so that one chain delays every load
-of the input (`runs/release_build.rst` section 13). On F6's placement (trial
-p1) it took the hold cells after global route from 3,894 to 3,249 and setup
-at SS there from +6.5 to +33.1 ps. Run F8, one `make signoff` of commit cf7a738
-with that flow, gave `SIGNOFF PASS` from the sign-off command with 3,003 hold
-cells, but failed the project's clock tree check (89.7 ps of skew at SS
-against 80 ps, not yet diagnosed; `runs/release_build.rst` section 15). So
-release 1.2 is the flow of 4e9443e, and the current flow is not signed off.
+1. Reset. A third synchronizer register drives the logic's reset, and the
+   readies are cleared from the second one, so every ready is low in the cycle
+   before each edge on which the internal reset acts (interface Section 3).
+   The bench run `reset_load` offers a transfer on every port in every cycle
+   across eight resets; on the earlier RTL it found 16 beats, 12 requests and
+   8 packets taken and dropped.
+2. Commit bound. Behind the head, each stripe queue is kept in order of age,
+   so a stripe that takes over an age no longer waits behind younger ones
+   (spec Section 5). The bench checks the rule of interface Section 4.3 on
+   every read, and the run `requeue` repeats the case that missed the bound
+   at depth 3 by up to 4 edges, with random rewrites at depths 1 to 3
+   (`tests/run_depths.sh`).
+3. Scan enable. The `shift` mode leaves `scan_en` free and holds no scan-enable
+   pin, so the paths from `scan_en` to the 7,127 SE pins and to the clock
+   gates' test enables are timed at SS and FF, and the routed-database repair
+   mends hold in one pass with `scan_en` free.
+4. M7 stripes. Each reserved stripe is 65 tracks wide, and the LEF's M7
+   obstruction stops one spacing outside the block's own metal with a rule
+   width of 0.032 um, so every stripe track is usable from the LEF: 1,118 of
+   3,341 tracks (33.46%). The floorplan check counts them on the written LEF.
+5. Hand-off SDC. `make views` writes the SDC of `func` and `shift` for SS and
+   FF from the routed macro, with the port delays' reference resolved to a
+   register pin, and the project check `handoff_sdc` reads them in a plain STA
+   session on the hand-off views alone and compares every port's worst slack
+   with the flow's SDC.
+6. Clock tree. After the branch balancing, every subtree whose latest sink
+   lies more than 16 ps before the branch target gets delay buffers
+   (`runs/release_build.rst`, section 16): the clock tree check at the tree
+   stage read 49.9 ps in run F9 against 83.0 ps for the flow of run F8.
+7. Global route. The incremental routes of the repair may end with overflow,
+   and the design is routed again in full if the last one leaves any.
+
+Run F9 (`make signoff` of commit bada8d2) stopped at global route on 5
+congested gcells (section 16), which item 7 answers. Run F10, one
+`make signoff` of commit 3cd213b at `/work/release11`, started at 18:10 on
+2026-12-24; its result is recorded in section 17 once it ends.
 
 Still open:
 
-1. Hold buffers: 3,948 in F7, not a few hundred. Read by the cell that
-   drives each chain (section 13), 1,435 of F6e's 3,933 delay inputs, which
-   the change of a88fa62 takes up in shared chains; most of the rest lie in
-   the write ports, where the `entry_data` registers are clocked 11 to 30 ps
-   after the `word` registers that feed them (FF, after the tree), because
-   their gated trees are deeper. Clocking the `word` registers later is
-   bounded by the 58.8 ps port skew limit (F7: 49.0 ps). Not changed yet.
-2. Runs repeat through global route at one path, but F7's detailed route
-   differed from F6's (above), so a rerun at the same path is a close draw,
-   not a copy.
-3. The flow of commit a88fa62 (input hold delay) has no signed-off run yet.
+1. Setup margin. The age order of the stripe queue adds an 8-bit compare
+   before the queue's load enables. At the clock tree stage of F9 the worst
+   setup slack at SS was +3.0 ps, from a write port's `complete_addr` to the
+   clock gates of its queue, and trial g1 (F9's tree, global route with the
+   change of item 7) read -14.7 ps at SS after the global-route repair. The
+   comparisons can be taken from registered ages ahead of the address match;
+   not done yet.
+2. Hold buffers: 3,948 in F7, not a few hundred (section 13).
+3. Mutants. Two mutants survive the bench, and neither can be told apart at
+   the ports: the reset value of an entry's due flag written to another
+   entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
+   that are invalid after reset and loaded before they are read.
+4. Bench at other depths. The exact-edge checks of the runs `ordering`,
+   `config` and `commit` assume depth 3 and fail at depths 1 and 2; at those
+   depths only `workload` and `requeue` are run (`tests/run_depths.sh`).
+5. The bound of item 2 is argued in spec Section 5 for a stripe that stays in
+   its queue; an age that moves between the two queues more than once is
+   covered only by the random runs. The Murphi pipeline model starts every
+   stripe at age 1 and models no age takeover.
+6. Release 1.2's hand-off has two faults that the current flow mends: its
+   SDC sources the sign-off command's helper (item 5), and its LEF closes
+   the two outer tracks on each side of every M7 stripe (item 4).
 
 ## Release 1.2
 
@@ -183,7 +208,7 @@ checks for the rest.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make place` | Synthesis, floorplan and placement into `build/flow` |
 | `make cts route final` | Clock tree, routing and the final database and GDS |
-| `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in the `func` and `shift` modes with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
+| `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in one pass with `scan_en` free, with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
 | `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB) |
 
@@ -192,7 +217,7 @@ commit that froze the RTL (5 passed, 0 failed). It passed again on commit
 b5b64fb (5 passed, 0 failed) in 6 minutes, reusing the placed database that
 the earlier run left in `build/`, so that run did not repeat the flow.
 `.ci/run` passed in a clean clone of commit e29c789 with an empty `build/`
-and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). From placement, run F1 took about 3 h 20 min:
+and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). It passed again in a clean clone of commit bada8d2 with an empty `HOME` (17:01 to 17:16 on 2026-12-24, 5 passed, 0 failed); later commits change the flow after placement, documents and run records only. From placement, run F1 took about 3 h 20 min:
 clock tree 8 min, global route 66 min (most of it in hold repair), detailed
 route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
 run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
