@@ -328,7 +328,7 @@ resource.
    Read and commit of one cell in adjacent cycles         The read sees the commit if the SRAM write edge
                                                           comes before its bank access edge
    Reads of one cell and word on several ports            Merged, all served in the same cycle
-   Reads of one word at different cells                  One direct, one rebuilt, the rest wait
+   Reads of one word at different cells                   One direct, one rebuilt, the rest wait
    Configuration write during traffic                     Old or new value for up to two edges (Section 6.3)
    Reset in mid-cell                                      Partial cell dropped, no stripe committed
    Ingress restart in mid-cell                            Next first beat discards the partial cell
