@@ -63,5 +63,5 @@ reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n"]
-modes  = ["func"]
-reason = "rst_n is an asynchronous pin, taken by a two-stage synchronizer"
+modes  = ["func", "shift"]
+reason = "rst_n is an asynchronous pin, taken by a two-stage synchronizer; shift leaves scan_en free, so its first register's data input is live in that mode too"
