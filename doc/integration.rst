@@ -184,7 +184,7 @@ next to ``rst_n``, and the top level must tie it low in functional operation.
 Shift runs at 100 MHz with 4.0 ns budgets at every port. The chains are
 restitched in the order of the clock tree once it is built, so chain i is a
 section of the tree, not a strip of the floorplan. Each chain holds 445 or 446
-flip-flops per copy (7,127 scan flip-flops in release 1.2), so a column chain
+flip-flops per copy (7,128 scan flip-flops in run F10), so a column chain
 holds up to 14,272 and a full load at 100 MHz takes 142.7 us. ``SDFHx1_ASAP7_75t_*``
 has only an inverted output, so a chain with an odd number of flip-flops
 inverts. The order and polarity of every flip-flop are in the hand-off file
@@ -231,19 +231,19 @@ scripts. Sign-off results, including the measured insertion delay and skew, the
 static drop and the comparison of each Liberty view with the routed macro, are
 given in the README, and each figure there names the run it comes from. A
 figure that rests on the SRAM's abstract or its typical-only timing is marked
-there as an estimate. On run F7 (release 1.2, one ``make signoff`` of
-commit 4e9443e from a clean checkout) the tree meets both targets of
-Section 4 (319.6 ps of insertion and 78.5 ps of skew at SS, over all 7,133
-register and SRAM clock pins, scripts/clock_tree_report.tcl on extracted
-parasitics). The sign-off command reads the mean clock arrival at the
-registers as 284.4 ps at SS, 228.4 ps at TT and 198.9 ps at FF; these are
-the latencies that a top level balances its neighbours to. The Liberty
-views of F7 match the routed macro within 0.3 ps at all three corners. The
-macro's own worst hold slack over both modes is the margin left for the
-difference between the views and flat timing at the top. It includes the
-paths from ``scan_en`` to every scan-enable pin and clock-gate test enable,
-which ``shift`` times. On F7 it was +7.7 ps at FF, but that sign-off did
-not time those paths.
+there as an estimate. On run F10 (one ``make signoff`` of commit 3cd213b
+from a clean checkout) the tree meets both targets of Section 4 (331.0 ps
+of insertion and 51.5 ps of skew at SS, over all 7,134 register and SRAM
+clock pins, scripts/clock_tree_report.tcl on extracted parasitics). The
+sign-off command reads the mean clock arrival at the registers as 304.0 ps
+at SS, 243.4 ps at TT and 211.3 ps at FF; these are the latencies that a
+top level balances its neighbours to. The Liberty views of F10 match the
+routed macro within 0.3 ps at all three corners. The macro's own worst hold
+slack over both modes is the margin left for the difference between the
+views and flat timing at the top. It includes the paths from ``scan_en`` to
+every scan-enable pin and clock-gate test enable, which ``shift`` times, and
+was +5.6 ps at FF on F10.
+Release 1.2 (run F7, commit 4e9443e) read 284.4, 228.4 and 198.9 ps.
 Release 1.1 (run F6e, commit e13d67d) read 284.8, 228.8 and 199.2 ps.
 Release 1.0 (run F5, commit a6287ef) read 311.3, 251.9 and 220.6 ps, and
 runs of the flow in checkouts at other paths build other clock trees (F4:

@@ -365,7 +365,8 @@ gives at its deepest allowed queue: 42,217 synthesized cells at depth 3 (run
 ``depth3``). Depth 3 is the depth of this build, and it also lets a commit wait
 longest behind reads. The write port's stripe stage (Section 5) added a fourth
 assembly word, and the build of run P4 synthesizes 42,366 cells with 7,127
-flip-flops. The estimate of 50,000 cells is not reached without
+flip-flops. The age order of the stripe queue and the third reset register
+bring run F10 to 44,865 cells with 7,128 flip-flops. The estimate of 50,000 cells is not reached without
 padding, and no logic is added to reach it. Timing repair, the clock tree and
 scan add cells after synthesis. The cell area excludes the six SRAMs (8,427 um2
 together).

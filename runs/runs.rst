@@ -72,9 +72,15 @@ followed.
    h1     F5's placement, hold margin 5   global rt.   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    F6     commit ca99f7f, sign-off        final        +10.4     0          -0.4      n/a       0     48,948  6,982       release_build.rst
    e13-6  F6, repair on routed db         ECO          stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
-   F6e    F6, repair of 2419e20, sign-off final        +10.3     0          +7.7      n/a       0     48,987  6,986       release_build.rst
+   F6e    F6 with repair of 2419e20       final        +10.3     0          +7.7      n/a       0     48,987  6,986       release_build.rst
    p1     F6's placement, input delay     global rt.   +33.1     n/a        -5.3      0         n/a   n/a     n/a         release_build.rst
    F7     commit 4e9443e, sign-off        final        +9.3      0          +7.7      n/a       0     49,002  6,987       release_build.rst
+   F8     commit cf7a738, sign-off        final        +6.4      0          +7.7      n/a       0     n/a     6,922       release_build.rst
+   r9     F8's flow again, to the tree    clock tree   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   l1-2   r9's placement, early subtrees  clock tree   n/a       n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   F9     commit bada8d2, sign-off        global rt.   stopped   n/a        n/a       5         n/a   n/a     n/a         release_build.rst
+   g1     F9's tree, commit 3cd213b       global rt.   -14.7     n/a        +8.4      0         n/a   n/a     n/a         release_build.rst
+   F10    commit 3cd213b, sign-off        final        +1.6      0          +5.6      n/a       0     50,822  7,224       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

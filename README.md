@@ -11,16 +11,16 @@ cycles. The switch places 64 copies in two abutted columns.
 
 ![Routed macro, cells coloured by unit](runs/layout_final.png)
 
-The picture shows the routed macro of run F7 (one `make signoff` of commit
-4e9443e, release 1.2): write ports and encoder on the west, configuration in
-brown, the rebuild array along the north band and in the channels, bank
-registers at the channels, the scheduler and the read ports on the east. The
-six SRAMs (hatched) stand flush south as three facing pairs. The reserved M7
-stripes are hatched grey and the signal pins red. It is made by
+The picture shows the routed macro of run F10 (one `make signoff` of commit
+3cd213b): write ports and encoder on the west, configuration in brown, the
+rebuild array along the north band and in the channels, bank registers at the
+channels, the scheduler and the read ports on the east. The six SRAMs
+(hatched) stand flush south as three facing pairs. The reserved M7 stripes are
+hatched grey and the signal pins red. It is made by
 `make picture PICTURE_STAGE=6_final`. The static IR drop maps of the same run,
 made by `make ir-picture`, are `runs/ir_VDD.png` and `runs/ir_VSS.png`.
-Earlier releases' pictures are in the history of commits a6287ef (F5) and
-e13d67d (F6e).
+Earlier releases' pictures are in the history of commits a6287ef (F5),
+e13d67d (F6e) and daaa2ee (F7).
 
 ## Status
 
@@ -45,7 +45,7 @@ flow have these changes, each with its test:
    at depth 3 by up to 4 edges, with random rewrites at depths 1 to 3
    (`tests/run_depths.sh`).
 3. Scan enable. The `shift` mode leaves `scan_en` free and holds no scan-enable
-   pin, so the paths from `scan_en` to the 7,127 SE pins and to the clock
+   pin, so the paths from `scan_en` to the 7,128 SE pins and to the clock
    gates' test enables are timed at SS and FF, and the routed-database repair
    mends hold in one pass with `scan_en` free.
 4. M7 stripes. Each reserved stripe is 65 tracks wide, and the LEF's M7
@@ -161,34 +161,36 @@ Still open:
 
 ## Targets and results
 
-Each figure is from run F7 (one `make signoff` of commit 4e9443e; release
-1.2) unless named otherwise; the sign-off figures come from
-`build/signoff/lhotse_sbuf/report.json` of that run (its output is
-`runs/signoff_F7.log`), and the run is recorded in `runs/release_build.rst`,
-section 14. The figures of releases 1.0 (F5) and 1.1 (F6e) are in sections 10
-and 12 there. Figures marked * are estimates, because they rest on the kit's
-typical-only Liberty view of the SRAM.
+Each figure is from run F10 (one `make signoff` of commit 3cd213b) unless
+named otherwise. The sign-off figures come from the run's `report.json`
+(kept as `build/handoff/signoff/report.json`; the run's output is
+`runs/signoff_F10.log`), and the run is recorded in `runs/release_build.rst`,
+section 17. The figures of releases 1.0 (F5), 1.1 (F6e) and 1.2 (F7) are in
+sections 10, 12 and 14 there. Figures marked * are estimates, because they
+rest on the kit's typical-only Liberty view of the SRAM.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Read words per cycle, both write ports streaming | at least 1.0 | 1.562 | sign-off bench `workload` |
-| Write stall cycles while streaming | 0 | 0 | sign-off bench, `make depths` at depths 1 and 3 |
+| Read words per cycle, both write ports streaming | at least 1.0 | 1.569 | sign-off bench `workload` |
+| Write stall cycles while streaming | 0 | 0 | sign-off bench, `tests/run_depths.sh` at depths 1 to 3 |
 | Read words per cycle, four banks | at least 4.0 | 4.000 | sign-off bench `peak` |
 | Read words per cycle, one bank | at least 2.0 | 2.000 | sign-off bench `conflict` |
 | Read latency, reads that did not wait | at most 7 cycles | 6 | sign-off bench `latency` |
-| Cells | about 50,000 | 42,366 after synthesis (7,127 flops); 49,002 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
-| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +9.3 ps at SS, +246.3 at TT, +321.5 at FF (`func`); +5,285.7 ps at SS (`shift`) * | sign-off |
-| Hold, 8 ps uncertainty | WNS at least 0 | +16.7 ps at SS, +17.9 at TT, +7.7 at FF * | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 319.6 ps | `scripts/clock_tree_report.tcl`, extracted |
-| Clock skew at SS | at most 80 ps | 78.5 ps (sign-off's own: 75.6 ps) | `scripts/clock_tree_report.tcl`, extracted |
-| Port register skew | at most 58.8 ps | 49.0 ps | sign-off |
-| Clock slew at TT | at most 60 ps | 31.8 ps | sign-off |
+| Cells | about 50,000 | 44,865 after synthesis (7,128 flops); 50,822 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
+| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +1.6 ps at SS, +206.2 at TT, +289.0 at FF (`func`); +5,251.7 ps at SS (`shift`) * | sign-off |
+| Hold, 8 ps uncertainty | WNS at least 0 | +19.0 ps at SS, +19.0 at TT, +5.6 at FF, in `func` and in `shift` with the paths from `scan_en` * | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 331.0 ps | `scripts/clock_tree_report.tcl`, extracted |
+| Clock skew at SS | at most 80 ps | 51.5 ps (sign-off's own: 51.1 ps) | `scripts/clock_tree_report.tcl`, extracted |
+| Port register skew | at most 58.8 ps | 30.3 ps | sign-off |
+| Clock slew at TT | at most 60 ps | 40.0 ps | sign-off |
 | Data slew at SS | at most 0.32 ns | no pin over the limit | sign-off (electrical, 13 of 13) |
-| SLVT share | at most 32% | 3.31% | `scripts/check_vt_mix.py` |
-| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.637% (4.46 mV) * | sign-off |
-| Power of the workload | none | 55.8 mW, of it 38.8 mW in the SRAMs * | sign-off |
+| SLVT share | at most 32% | 3.30% | `scripts/check_vt_mix.py` |
+| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.638% (4.47 mV) * | sign-off |
+| Power of the workload | none | 56.0 mW, of it 38.9 mW in the SRAMs * | sign-off |
 | Liberty views against the routed macro | within 5 ps | 0.3 ps at SS, TT and FF (1,430 arcs each) | `scripts/compare_liberty.sh` |
-| Outline | width 1.5 x height | 213.84 x 142.56 um (30,485 um2), 51.7% utilisation | sign-off, `scripts/check_floorplan.py` |
+| Hand-off SDC against the flow's | equal slack | within 0.01 ps at SS and FF, worst and at every port, in `func` and `shift` | `scripts/check_handoff_sdc.py` |
+| M7 tracks usable by the top level | at least a third | 1,118 of 3,341 (33.46%) from the hand-off LEF | `scripts/check_floorplan.py` |
+| Outline | width 1.5 x height | 213.84 x 142.56 um (30,485 um2), 52.5% utilisation | sign-off, `scripts/check_floorplan.py` |
 | Routing and DRC | M2 to M7, no violations | 0 router violations, 0 judged DRC markers | sign-off |
 
 ## Building
