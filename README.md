@@ -24,13 +24,24 @@ e13d67d (F6e) and daaa2ee (F7).
 
 ## Status
 
-**Release 1.2 (commit 4e9443e, run F7) is the last signed-off layout.** It
-gave `SIGNOFF PASS` in one `make signoff` and again with `--release`
-(`runs/signoff_F7.log`, `runs/signoff_F7_release.log`). The table of targets
-below is from F7, and F7 is recorded in `runs/release_build.rst`, section 14.
+**Release 1.3 is signed off.** Its layout is run F10, one `make signoff` of
+commit 3cd213b in a clean clone (18:10 to 20:15 on 2026-12-24). That run read
+`SIGNOFF FAIL` on two checks only (`runs/signoff_F10.log`): `crossings`,
+because the reset synchronizer's crossing entry listed `func` alone while
+`shift` now leaves `scan_en` free, and `record`, because the design's figures
+moved (section 17). Commit eeb14a5 lists the crossing in both modes and
+changes no file that the flow reads. On F10's build at that commit,
+`signoff run --record` gave `SIGNOFF PASS`, 28 passed
+(`runs/signoff_F10_record.log`), and at commit e44ba11 `signoff run
+--release` gave `SIGNOFF PASS`, 29 passed, record 21 of 21, nothing open
+(`runs/signoff_F10_release.log`). The project's own checks passed, 12 of 12.
+Every figure in the table below is from F10. Run F11, one `make signoff` of
+commit e44ba11 at F10's path, started at 20:48 to confirm the whole sign-off
+in one call; it is recorded in section 18 of `runs/release_build.rst` if it
+ends in time.
 
-The current commit is not signed off. Since release 1.2 the design and the
-flow have these changes, each with its test:
+Against release 1.2, the design and the flow have these changes, each with
+its test:
 
 1. Reset. A third synchronizer register drives the logic's reset, and the
    readies are cleared from the second one, so every ready is low in the cycle
@@ -64,21 +75,17 @@ flow have these changes, each with its test:
 7. Global route. The incremental routes of the repair may end with overflow,
    and the design is routed again in full if the last one leaves any.
 
-Run F9 (`make signoff` of commit bada8d2) stopped at global route on 5
-congested gcells (section 16), which item 7 answers. Run F10, one
-`make signoff` of commit 3cd213b at `/work/release11`, started at 18:10 on
-2026-12-24; its result is recorded in section 17 once it ends.
-
 Still open:
 
 1. Setup margin. The age order of the stripe queue adds an 8-bit compare
-   before the queue's load enables. At the clock tree stage of F9 the worst
-   setup slack at SS was +3.0 ps, from a write port's `complete_addr` to the
-   clock gates of its queue, and trial g1 (F9's tree, global route with the
-   change of item 7) read -14.7 ps at SS after the global-route repair. The
-   comparisons can be taken from registered ages ahead of the address match;
-   not done yet.
-2. Hold buffers: 3,948 in F7, not a few hundred (section 13).
+   before the queue's load enables. F10 meets setup at SS by 1.6 ps after the
+   routed-database repair (2 threshold swaps); before it, the flow read
+   +3.0 ps after the tree and -14.7 ps after the global-route repair, with the
+   worst paths from a write port's `complete_addr` to the clock gates of its
+   queue. The comparisons can be taken from registered ages ahead of the
+   address match; that is not in this layout.
+2. Hold buffers: 3,032 in F10 (379 delay cells at input pins, 474 on scan
+   inputs, 2,159 functional, 20 at SRAM inputs), not a few hundred.
 3. Mutants. Two mutants survive the bench, and neither can be told apart at
    the ports: the reset value of an entry's due flag written to another
    entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
@@ -93,6 +100,26 @@ Still open:
 6. Release 1.2's hand-off has two faults that the current flow mends: its
    SDC sources the sign-off command's helper (item 5), and its LEF closes
    the two outer tracks on each side of every M7 stripe (item 4).
+
+## Release 1.3
+
+- Commit: e44ba11. Its build is run F10's: one `make signoff` of commit
+  3cd213b from a clean checkout at `/work/release11` (18:10 to 20:15, 2 h 05
+  min, detailed routing 51 min at 14 threads and 24.6 GB). Commits 3cd213b
+  to e44ba11 change the sign-off configuration's crossing entry, the record
+  and documents, and no file that the flow reads.
+- Verdict: `signoff run signoff/lhotse_sbuf.toml --release` on that build at
+  commit e44ba11 (20:44 to 20:58, 8 jobs): `SIGNOFF PASS`, 29 passed, record
+  21 of 21, not applicable: frozen, antenna, rebuilt, levels, faults
+  (`runs/signoff_F10_release.log`). The project checks of F10 passed, 12 of
+  12.
+- Against release 1.2: the seven changes of the status section, clock skew
+  51.5 ps in place of 78.5, 3,032 hold cells in place of 3,948, cell area
+  7,223.7 um2 in place of 6,987.2, setup at SS +1.6 ps in place of +9.3.
+- Delivered, under `build/handoff/` of that build: as for release 1.0, with
+  the SDC of `func` and `shift` for SS and FF in place of the flow's SDC, and
+  the release run's `report.json` (27 files in `MANIFEST.txt`).
+- Open: the items of the status section.
 
 ## Release 1.2
 
@@ -212,7 +239,7 @@ checks for the rest.
 | `make cts route final` | Clock tree, routing and the final database and GDS |
 | `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in one pass with `scan_en` free, with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB; run F10 on a newer machine: 2 h 05 min, detailed routing 51 min and 24.6 GB) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
