@@ -135,7 +135,10 @@ module lhotse_sbuf #(
   logic [1:0]   commit;
   logic [1:0]   complete;
   logic [15:0]  complete_addr;
-  logic [15:0]  match_age;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0]      queue_match;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0][7:0] queue_ages;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0][7:0] queue_aged;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0]      queue_aged_due;
 
   sbuf_write_port #(
     .DEPTH (STRIPE_QUEUE_DEPTH),
@@ -159,8 +162,14 @@ module lhotse_sbuf #(
     .complete_addr       (complete_addr[7:0]),
     .other_complete      (complete[1]),
     .other_complete_addr (complete_addr[15:8]),
-    .match_age           (match_age[7:0]),
-    .other_match_age     (match_age[15:8]),
+    .match               (queue_match[0]),
+    .entry_ages          (queue_ages[0]),
+    .entry_aged          (queue_aged[0]),
+    .entry_aged_due      (queue_aged_due[0]),
+    .other_match         (queue_match[1]),
+    .other_ages          (queue_ages[1]),
+    .other_aged          (queue_aged[1]),
+    .other_aged_due      (queue_aged_due[1]),
     .drop                (dropped[0])
   );
 
@@ -186,8 +195,14 @@ module lhotse_sbuf #(
     .complete_addr       (complete_addr[15:8]),
     .other_complete      (complete[0]),
     .other_complete_addr (complete_addr[7:0]),
-    .match_age           (match_age[15:8]),
-    .other_match_age     (match_age[7:0]),
+    .match               (queue_match[1]),
+    .entry_ages          (queue_ages[1]),
+    .entry_aged          (queue_aged[1]),
+    .entry_aged_due      (queue_aged_due[1]),
+    .other_match         (queue_match[0]),
+    .other_ages          (queue_ages[0]),
+    .other_aged          (queue_aged[0]),
+    .other_aged_due      (queue_aged_due[0]),
     .drop                (dropped[1])
   );
 

@@ -31,9 +31,15 @@ module sbuf_write_port #(
   input  logic         other_complete,
   input  logic [7:0]   other_complete_addr,
 
-  // age handed over to a stripe that replaces an older one
-  output logic [7:0]   match_age,
-  input  logic [7:0]   other_match_age = 8'd0,
+  // queue entries seen by the other port
+  output logic [DEPTH-1:0]      match,
+  output logic [DEPTH-1:0][7:0] entry_ages,
+  output logic [DEPTH-1:0][7:0] entry_aged,
+  output logic [DEPTH-1:0]      entry_aged_due,
+  input  logic [DEPTH-1:0]      other_match    = '0,
+  input  logic [DEPTH-1:0][7:0] other_ages     = '0,
+  input  logic [DEPTH-1:0][7:0] other_aged     = '0,
+  input  logic [DEPTH-1:0]      other_aged_due = '0,
 
   // framing drops
   output logic         drop
@@ -142,33 +148,38 @@ module sbuf_write_port #(
   // Stripe queue
   // ---------------------------------------------------------------------------
 
-  logic         entry_valid [DEPTH];
-  logic [7:0]   entry_addr  [DEPTH];
-  logic [7:0]   entry_age   [DEPTH];
-  logic         entry_due   [DEPTH];
-  logic [511:0] entry_data  [DEPTH];
+  logic             entry_valid   [DEPTH];
+  logic [7:0]       entry_addr    [DEPTH];
+  logic [7:0]       entry_age     [DEPTH];
+  logic             entry_due     [DEPTH];
+  logic [511:0]     entry_data    [DEPTH];
 
-  logic         cancel      [DEPTH];
-  logic         survive     [DEPTH];
-  logic         behind      [DEPTH];
-  logic [1:0]   position    [DEPTH];
-  logic [7:0]   aged        [DEPTH];
-  logic         valid_next  [DEPTH];
-  logic         load        [DEPTH];
-  logic [7:0]   addr_next   [DEPTH];
-  logic [7:0]   age_next    [DEPTH];
-  logic         aged_due    [DEPTH];
-  logic         due_next    [DEPTH];
-  logic [511:0] data_next   [DEPTH];
+  logic             cancel        [DEPTH];
+  logic             survive       [DEPTH];
+  logic             behind        [DEPTH];
+  logic [1:0]       position      [DEPTH];
+  logic [7:0]       aged          [DEPTH];
+  logic [DEPTH-1:0] own_younger   [DEPTH];
+  logic [DEPTH-1:0] other_younger [DEPTH];
+  logic             valid_next    [DEPTH];
+  logic             load          [DEPTH];
+  logic [7:0]       addr_next     [DEPTH];
+  logic [7:0]       age_next      [DEPTH];
+  logic [DEPTH-1:0] aged_due;
+  logic             due_next      [DEPTH];
+  logic [511:0]     data_next     [DEPTH];
 
-  logic         hold_head;
-  logic [1:0]   incoming_position;
-  logic [7:0]   own_match_age;
-  logic [7:0]   inherited_age;
-  logic [7:0]   incoming_age;
-  logic         incoming_due;
-  logic         queue_full;
-  logic         any_due;
+  logic             hold_head;
+  logic [1:0]       incoming_position;
+  logic [DEPTH-1:0] own_match;
+  logic [7:0]       own_match_age;
+  logic [7:0]       other_match_age;
+  logic [7:0]       inherited_age;
+  logic             inherited;
+  logic [7:0]       incoming_age;
+  logic             incoming_due;
+  logic             queue_full;
+  logic             any_due;
 
   // older stripes of an entering cell
   always_comb begin
@@ -195,6 +206,8 @@ module sbuf_write_port #(
       if (entry_age[j] != 8'hff) begin
         aged[j] = entry_age[j] + 8'd1;
       end
+      entry_ages[j] = entry_age[j];
+      entry_aged[j] = aged[j];
     end
   end
 
@@ -202,21 +215,25 @@ module sbuf_write_port #(
   // age, so rewriting a cell faster than the deferral limit cannot hold off
   // its commit. The in-flight head is written anyway and hands nothing over.
   always_comb begin
-    own_match_age = 8'd0;
-    match_age     = 8'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == cell_addr)) begin
-        own_match_age = own_match_age | aged[i];
-      end
-      if (entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == other_complete_addr)) begin
-        match_age = match_age | aged[i];
-      end
+      own_match[i] = entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == cell_addr);
+      match[i]     = entry_valid[i] & ~((i == 0) & commit) & (entry_addr[i] == other_complete_addr);
+    end
+  end
+
+  always_comb begin
+    own_match_age   = 8'd0;
+    other_match_age = 8'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      own_match_age   = own_match_age | ({8{own_match[i]}} & aged[i]);
+      other_match_age = other_match_age | ({8{other_match[i]}} & other_aged[i]);
     end
   end
 
   // A new stripe enters one edge after it completed, so its age starts at 1.
+  assign inherited     = (|own_match) | (|other_match);
   assign inherited_age = own_match_age | other_match_age;
-  assign incoming_age  = (inherited_age == 8'd0) ? 8'd1 : inherited_age;
+  assign incoming_age  = inherited ? inherited_age : 8'd1;
 
   // Due flags are registered with the stripe. The ages compare with the
   // limit before the late queue muxes, so neither the compare nor the
@@ -227,7 +244,26 @@ module sbuf_write_port #(
     end
   end
 
-  assign incoming_due = incoming_age >= defer_limit;
+  assign entry_aged_due = aged_due;
+
+  // Every stripe entering clears the older ones of its cell from both queues,
+  // so at most one entry of the two matches a completed cell, and the age
+  // taken over is that entry's age alone (an aged age is never 0). The ages
+  // are therefore compared ahead of the address match, on registers only,
+  // and only gates follow the match on the way to the queue's load enables.
+  // The compare takes the registered ages, so the increment is off the path.
+  // Saturation at 8'hff makes an age of 8'hfe equal to every older one.
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        own_younger[j][i]   = (entry_age[j] < entry_age[i]) & (entry_age[j] != 8'hfe);
+        other_younger[j][i] = (entry_age[j] < other_ages[i]) & (entry_age[j] != 8'hfe);
+      end
+    end
+  end
+
+  assign incoming_due = inherited ? (|(own_match & aged_due) | |(other_match & other_aged_due))
+                                  : (defer_limit <= 8'd1);
 
   // Ages fall from entry 1 to the tail. A new stripe that took over an age
   // goes ahead of every survivor younger than that age behind the head, and
@@ -236,7 +272,7 @@ module sbuf_write_port #(
   always_comb begin
     behind[0] = 1'b0;
     for (int j = 1; j < DEPTH; j++) begin
-      behind[j] = survive[j] & incoming & (aged[j] < inherited_age);
+      behind[j] = survive[j] & incoming & (|(own_match & own_younger[j]) | |(other_match & other_younger[j]));
     end
   end
 
