@@ -77,13 +77,17 @@ its test:
 
 Still open:
 
-1. Setup margin. The age order of the stripe queue adds an 8-bit compare
+1. Setup margin. The age order of the stripe queue added an 8-bit compare
    before the queue's load enables. F10 meets setup at SS by 1.6 ps after the
    routed-database repair (2 threshold swaps); before it, the flow read
    +3.0 ps after the tree and -14.7 ps after the global-route repair, with the
    worst paths from a write port's `complete_addr` to the clock gates of its
-   queue. The comparisons can be taken from registered ages ahead of the
-   address match; that is not in this layout.
+   queue. Commit 310d480, after release 1.3 and not laid out yet, compares the
+   registered ages ahead of the address match, so that only AND and OR logic
+   follows it. `tests/formal/prove_write_ports.sh` proves the pair of write
+   ports equal to that of release 1.3 at depths 1 to 3 from every state after
+   a reset (sby, k-induction), and a clock-tree trial of it read the worst
+   write-port path at +7.7 ps against +3.1 ps.
 2. Hold buffers: 3,032 in F10 (379 delay cells at input pins, 474 on scan
    inputs, 2,159 functional, 20 at SRAM inputs), not a few hundred.
 3. Mutants. Two mutants survive the bench, and neither can be told apart at
