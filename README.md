@@ -36,9 +36,10 @@ changes no file that the flow reads. On F10's build at that commit,
 --release` gave `SIGNOFF PASS`, 29 passed, record 21 of 21, nothing open
 (`runs/signoff_F10_release.log`). The project's own checks passed, 12 of 12.
 Every figure in the table below is from F10. Run F11, one `make signoff` of
-commit e44ba11 at F10's path, started at 20:48 to confirm the whole sign-off
-in one call; it is recorded in section 18 of `runs/release_build.rst` if it
-ends in time.
+commit e44ba11 in a clean clone at F10's path (20:48 to 23:11), then gave
+`SIGNOFF PASS` in one call, 29 passed, record 21 of 21, and the project's
+checks 12 of 12, with setup +0.8 ps at SS and hold +5.8 ps at FF
+(`runs/signoff_F11.log`, `runs/release_build.rst` section 18).
 
 Against release 1.2, the design and the flow have these changes, each with
 its test:
