@@ -1340,6 +1340,41 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
+  // An age that moves between the queues. Port 0 streams cells f5, x, f1, x, f2,
+  // x, x from edge first, and port 1 cells x, f3, x, f4, x, x from edge
+  // first + 2, one beat per cycle. From edge first + 8 a request waits on every
+  // read port in every cycle, read port 0 on word 0 of x and ports 1 to 3 on
+  // words 1 to 3 of cells r1 to r3. Each stripe of x that completes takes over
+  // the age of the one that waits in the other queue, so the age of port 0's
+  // first stripe of x moves six times, and every read checks the bound of
+  // interface Section 4.3 against that stripe.
+  task automatic timed_move(int x, int f1, int f2, int f3, int f4, int f5, int r1, int r2, int r3);
+    longint first;
+    watch(x, r1, r2, r3);
+    for (int p = 0; p < 4; p++)
+      rd_hold[p] = edge_count + 1000;
+    cycles(8);
+    first = edge_count + 3;
+    for (int p = 0; p < 4; p++)
+      rd_hold[p] = first + 8;
+    place_cell(0, 8'(f5), random_data::stripe(), first);
+    write_cell(0, 8'(x), random_data::stripe());
+    write_cell(0, 8'(f1), random_data::stripe());
+    write_cell(0, 8'(x), random_data::stripe());
+    write_cell(0, 8'(f2), random_data::stripe());
+    write_cell(0, 8'(x), random_data::stripe());
+    write_cell(0, 8'(x), random_data::stripe());
+    place_cell(1, 8'(x), random_data::stripe(), first + 2);
+    write_cell(1, 8'(f3), random_data::stripe());
+    write_cell(1, 8'(x), random_data::stripe());
+    write_cell(1, 8'(f4), random_data::stripe());
+    write_cell(1, 8'(x), random_data::stripe());
+    write_cell(1, 8'(x), random_data::stripe());
+    placed(0, first + 27);
+    placed(1, first + 25);
+    cycles(40);
+  endtask
+
   // ===========================================================================
   // Commits in flight when a newer stripe completes
   // ===========================================================================
@@ -2157,6 +2192,16 @@ module lhotse_sbuf_tb;
     timed_requeue(0, 1, 2, 3, 4, 10);
     stop_streams();
     wait_reads();
+
+    // carried age moving between the queues
+    cfg_write(REG_DEFER, 16'd13);
+    wait_config();
+    wait_settled();
+    cycles(4);
+    timed_move(0, 1, 2, 3, 4, 5, 6, 7, 8);
+    stop_streams();
+    wait_reads();
+    wait_settled();
 
     // random rewrites, read ports 0 to 2 on cell 0
     foreach (limits[n]) begin
