@@ -251,6 +251,7 @@ module lhotse_sbuf #(
     .stripe_valid     (stripe_valid),
     .stripe_due       (stripe_due),
     .stripe_addr      (stripe_addr),
+    .stripe_entering  (complete),
     .commit           (commit),
     .grant_ce         (grant_ce),
     .grant_we         (grant_we),

@@ -20,6 +20,7 @@ module sbuf_scheduler (
   input  logic [1:0]   stripe_valid,
   input  logic [1:0]   stripe_due,
   input  logic [15:0]  stripe_addr,
+  input  logic [1:0]   stripe_entering,
   output logic [1:0]   commit,
 
   // bank grants, registered in the banks
@@ -47,8 +48,10 @@ module sbuf_scheduler (
   logic       read_cycle;
   logic [7:0] commit_addr;
 
-  // a granted head stays in flight until its write edge
-  assign stripe_open  = stripe_valid & ~commit;
+  // A granted head stays in flight until its write edge. No head is granted
+  // on an edge on which a stripe enters its port's queue, so that the new
+  // stripe may take the head entry when it carries an older age.
+  assign stripe_open  = stripe_valid & ~commit & ~stripe_entering;
   assign open_due     = stripe_open & stripe_due;
   assign read_waiting = |head_valid;
 

@@ -188,10 +188,13 @@ module sbuf_write_port #(
     end
   end
 
-  // A cancelled head may have been granted on this very edge, so its entry
-  // stays empty for one cycle with the old stripe in place, and a commit in
-  // that cycle writes the old stripe instead of a younger one.
-  assign hold_head = entry_valid[0] & cancel[0] & ~commit;
+  // A head that the other port's stripe cancels may have been granted on this
+  // very edge, so its entry stays empty for one cycle with the old stripe in
+  // place, and a commit in that cycle writes the old stripe instead of a
+  // younger one. The scheduler grants no head of a port on an edge on which a
+  // stripe enters that port's queue, so with complete high the head entry is
+  // free to take the new stripe.
+  assign hold_head = entry_valid[0] & cancel[0] & ~commit & ~complete;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -265,13 +268,12 @@ module sbuf_write_port #(
   assign incoming_due = inherited ? (|(own_match & aged_due) | |(other_match & other_aged_due))
                                   : (defer_limit <= 8'd1);
 
-  // Ages fall from entry 1 to the tail. A new stripe that took over an age
-  // goes ahead of every survivor younger than that age behind the head, and
-  // those survivors move one entry back. The head stays, because it may be
-  // granted on this edge with its address already in the grant registers.
+  // Ages fall from the head to the tail. A new stripe that took over an age
+  // goes ahead of every survivor younger than that age, the head included, and
+  // those survivors move one entry back. The head can move, because no grant
+  // of this port is registered on an edge on which a stripe enters its queue.
   always_comb begin
-    behind[0] = 1'b0;
-    for (int j = 1; j < DEPTH; j++) begin
+    for (int j = 0; j < DEPTH; j++) begin
       behind[j] = survive[j] & incoming & (|(own_match & own_younger[j]) | |(other_match & other_younger[j]));
     end
   end
@@ -305,7 +307,7 @@ module sbuf_write_port #(
         due_next[i]   = incoming_due;
       end
 
-      for (int j = 1; j < DEPTH; j++) begin
+      for (int j = 0; j < DEPTH; j++) begin
         if (((j > i) | (j == i - 1)) & survive[j] & (position[j] == 2'(i))) begin
           valid_next[i] = 1'b1;
           load[i]       = 1'b1;
@@ -357,7 +359,8 @@ module sbuf_write_port #(
   assign head_valid = entry_valid[0];
   assign head_addr  = entry_addr[0];
   assign head_data  = entry_data[0];
-  // An inherited age can make a later entry due before the head.
+  // The head is the oldest entry, so it is due when any entry is due. A full
+  // queue makes its head due as well.
   assign head_due   = entry_valid[0] & (any_due | queue_full);
 
   // ---------------------------------------------------------------------------

@@ -1462,8 +1462,11 @@ module lhotse_sbuf_tb;
   endtask
 
   // Behind waiting reads, port p's newer stripe of addr enters its queue on the
-  // edge that registers the grant of its older one. The older stripe is still written
-  // on its T + L + 2, and the reads granted next see it.
+  // edge on which the grant of its older one, due from edge done + limit, would
+  // be registered. No grant of a port is registered on an edge on which a
+  // stripe enters its queue, so the newer stripe removes the older one, takes
+  // over its age at the head and is written one edge later, on done + limit + 3.
+  // The older stripe is never written.
   task automatic timed_in_flight(int p, int addr, int limit, output cell_t newest);
     cell_t  old_data;
     cell_t  data [2];
@@ -1478,10 +1481,7 @@ module lhotse_sbuf_tb;
     placed(p, done);
     place_cell(p, 8'(addr), data[1], done + limit - 3);
     placed(p, done + limit);
-    expect_commit(addr, done + limit + 2, done + limit + 2, old_data, data[0], -1, done + limit + 3);
-    // The design hands the in-flight stripe's age to the newer one, which is then
-    // written soon after it, so only the newer stripe's own T + L + 2 bounds it.
-    expect_commit(addr, done + limit + 4, done + 2 * limit + 2, data[0], data[1], done + limit + 3);
+    expect_commit(addr, done + limit + 3, done + limit + 3, old_data, data[1]);
     close_checks();
     newest = data[1];
   endtask
@@ -1774,7 +1774,7 @@ module lhotse_sbuf_tb;
     cross_in_flight(8'h10, 1'b1, data);
     check_contents(8'h10, data, 8'h12);
 
-    // same counterexample on one port, the older stripe due behind waiting reads
+    // the same input on one port, the older stripe due behind waiting reads
     cfg_write(REG_DEFER, 16'd8);
     wait_config();
     cycles(4);
