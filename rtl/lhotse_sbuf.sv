@@ -130,6 +130,8 @@ module lhotse_sbuf #(
   logic [1:0]   stripe_valid;
   logic [1:0]   stripe_due;
   logic [15:0]  stripe_addr;
+  logic [15:0]  stripe_age;
+  logic [1:0]   stripe_held;
   logic [511:0] stripe_data_0;
   logic [511:0] stripe_data_1;
   logic [1:0]   commit;
@@ -157,6 +159,8 @@ module lhotse_sbuf #(
     .head_due            (stripe_due[0]),
     .head_addr           (stripe_addr[7:0]),
     .head_data           (stripe_data_0),
+    .head_age            (stripe_age[7:0]),
+    .head_held           (stripe_held[0]),
     .commit              (commit[0]),
     .complete            (complete[0]),
     .complete_addr       (complete_addr[7:0]),
@@ -190,6 +194,8 @@ module lhotse_sbuf #(
     .head_due            (stripe_due[1]),
     .head_addr           (stripe_addr[15:8]),
     .head_data           (stripe_data_1),
+    .head_age            (stripe_age[15:8]),
+    .head_held           (stripe_held[1]),
     .commit              (commit[1]),
     .complete            (complete[1]),
     .complete_addr       (complete_addr[15:8]),
@@ -251,7 +257,8 @@ module lhotse_sbuf #(
     .stripe_valid     (stripe_valid),
     .stripe_due       (stripe_due),
     .stripe_addr      (stripe_addr),
-    .stripe_entering  (complete),
+    .stripe_age       (stripe_age),
+    .stripe_held      (stripe_held),
     .commit           (commit),
     .grant_ce         (grant_ce),
     .grant_we         (grant_we),

@@ -20,7 +20,8 @@ module sbuf_scheduler (
   input  logic [1:0]   stripe_valid,
   input  logic [1:0]   stripe_due,
   input  logic [15:0]  stripe_addr,
-  input  logic [1:0]   stripe_entering,
+  input  logic [15:0]  stripe_age,
+  input  logic [1:0]   stripe_held,
   output logic [1:0]   commit,
 
   // bank grants, registered in the banks
@@ -43,15 +44,16 @@ module sbuf_scheduler (
   logic [1:0] open_due;
   logic [1:0] candidate;
   logic [1:0] pick;
+  logic [1:0] older;
   logic       read_waiting;
   logic       commit_any;
   logic       read_cycle;
   logic [7:0] commit_addr;
 
-  // A granted head stays in flight until its write edge. No head is granted
-  // on an edge on which a stripe enters its port's queue, so that the new
-  // stripe may take the head entry when it carries an older age.
-  assign stripe_open  = stripe_valid & ~commit & ~stripe_entering;
+  // A granted head stays in flight until its write edge. A held head is not
+  // granted: a stripe enters its queue on the coming edge and may be placed
+  // ahead of it, since it may carry an older age.
+  assign stripe_open  = stripe_valid & ~commit & ~stripe_held;
   assign open_due     = stripe_open & stripe_due;
   assign read_waiting = |head_valid;
 
@@ -59,8 +61,11 @@ module sbuf_scheduler (
   assign commit_any = (|open_due) | (~read_waiting & (|stripe_open));
   assign read_cycle = ~commit_any;
 
-  // alternate when both ports qualify
-  assign pick[1] = candidate[1] & (~candidate[0] | ~last_commit);
+  // The older head goes first when both ports qualify, and the ports
+  // alternate between heads of equal age. The ages are registers.
+  assign older[1] = stripe_age[15:8] > stripe_age[7:0];
+  assign older[0] = stripe_age[7:0] > stripe_age[15:8];
+  assign pick[1] = candidate[1] & (~candidate[0] | older[1] | (~older[0] & ~last_commit));
   assign pick[0] = candidate[0] & ~pick[1];
 
   assign commit_addr = pick[1] ? stripe_addr[15:8] : stripe_addr[7:0];

@@ -23,6 +23,8 @@ module sbuf_write_port #(
   output logic         head_due,
   output logic [7:0]   head_addr,
   output logic [511:0] head_data,
+  output logic [7:0]   head_age,
+  output logic         head_held,
   input  logic         commit,
 
   // completions of both ports
@@ -169,7 +171,6 @@ module sbuf_write_port #(
   logic             due_next      [DEPTH];
   logic [511:0]     data_next     [DEPTH];
 
-  logic             hold_head;
   logic [1:0]       incoming_position;
   logic [DEPTH-1:0] own_match;
   logic [7:0]       own_match_age;
@@ -179,6 +180,7 @@ module sbuf_write_port #(
   logic [7:0]       incoming_age;
   logic             incoming_due;
   logic             queue_full;
+  logic             hold_head;
   logic             any_due;
 
   // older stripes of an entering cell
@@ -188,12 +190,13 @@ module sbuf_write_port #(
     end
   end
 
-  // A head that the other port's stripe cancels may have been granted on this
-  // very edge, so its entry stays empty for one cycle with the old stripe in
-  // place, and a commit in that cycle writes the old stripe instead of a
-  // younger one. The scheduler grants no head of a port on an edge on which a
-  // stripe enters that port's queue, so with complete high the head entry is
-  // free to take the new stripe.
+  // The scheduler registers no grant of the head on an edge on which a stripe
+  // enters this queue, so on such an edge the head's entry is free and the
+  // head may move back. A head that the other port's stripe cancels may have
+  // been granted on this very edge, so its entry then stays empty for one
+  // cycle with the old stripe in place, and a commit in that cycle writes the
+  // old stripe instead of a younger one.
+  assign head_held = complete;
   assign hold_head = entry_valid[0] & cancel[0] & ~commit & ~complete;
 
   always_comb begin
@@ -359,6 +362,7 @@ module sbuf_write_port #(
   assign head_valid = entry_valid[0];
   assign head_addr  = entry_addr[0];
   assign head_data  = entry_data[0];
+  assign head_age   = entry_age[0];
   // The head is the oldest entry, so it is due when any entry is due. A full
   // queue makes its head due as well.
   assign head_due   = entry_valid[0] & (any_due | queue_full);

@@ -1,0 +1,169 @@
+// =============================================================================
+// commit_bound.sv : commit bound of interface Section 4.3 on the write ports
+// =============================================================================
+// Both write ports and the scheduler, with every input free: beats of eight
+// cells on both ports, read requests waiting or not in any cycle, and any
+// deferral limit, fixed after reset. A monitor picks one completed stripe of
+// any port at any time. The stripe completes on edge T and must be written on
+// or before edge T + max(L, 1) + 2D + 2, itself or a newer stripe of its cell,
+// so a grant of its cell must be registered on an edge from T + 2 (a grant on
+// T + 1 or earlier is of an older stripe) to T + max(L, 1) + 2D + 1.
+
+module commit_bound #(
+  parameter int DEPTH = 3
+) (
+  input  logic        clk,
+  input  logic [1:0]  wr_valid,
+  input  logic [1:0]  wr_first,
+  input  logic [5:0]  wr_addr,
+  input  logic [3:0]  read_waiting,
+  input  logic [7:0]  defer_limit,
+  input  logic        watch,
+  input  logic        watch_port
+);
+
+  // reset in the first cycle, deferral limit taken on the reset edge
+  logic       started = 1'b0;
+  logic       rst;
+  logic [7:0] limit;
+
+  assign rst = ~started;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    if (!started) begin
+      limit <= defer_limit;
+    end
+  end
+
+  logic [1:0]   wr_ready;
+  logic [1:0]   head_valid;
+  logic [1:0]   head_due;
+  logic [15:0]  head_addr;
+  logic [511:0] head_data [2];
+  logic [1:0]   commit;
+  logic [1:0]   complete;
+  logic [15:0]  complete_addr;
+  logic [DEPTH-1:0]      match [2];
+  logic [DEPTH-1:0][7:0] entry_ages [2];
+  logic [DEPTH-1:0][7:0] entry_aged [2];
+  logic [DEPTH-1:0]      entry_aged_due [2];
+  logic [1:0]   drop;
+  logic [15:0]  head_age;
+  logic [1:0]   head_held;
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    sbuf_write_port #(.DEPTH(DEPTH), .PORT(p)) u_port (
+      .clk                 (clk),
+      .ready_rst           (rst),
+      .rst                 (rst),
+      .wr_valid            (wr_valid[p]),
+      .wr_first            (wr_first[p]),
+      .wr_addr             ({5'd0, wr_addr[3*p +: 3]}),
+      .wr_data             (128'd0),
+      .wr_ready            (wr_ready[p]),
+      .defer_limit         (limit),
+      .head_valid          (head_valid[p]),
+      .head_due            (head_due[p]),
+      .head_addr           (head_addr[8*p +: 8]),
+      .head_data           (head_data[p]),
+`ifndef OLD_PORTS
+      .head_age            (head_age[8*p +: 8]),
+      .head_held           (head_held[p]),
+`endif
+      .commit              (commit[p]),
+      .complete            (complete[p]),
+      .complete_addr       (complete_addr[8*p +: 8]),
+      .other_complete      (complete[1-p]),
+      .other_complete_addr (complete_addr[8*(1-p) +: 8]),
+      .match               (match[p]),
+      .entry_ages          (entry_ages[p]),
+      .entry_aged          (entry_aged[p]),
+      .entry_aged_due      (entry_aged_due[p]),
+      .other_match         (match[1-p]),
+      .other_ages          (entry_ages[1-p]),
+      .other_aged          (entry_aged[1-p]),
+      .other_aged_due      (entry_aged_due[1-p]),
+      .drop                (drop[p])
+    );
+  end
+
+  logic [3:0]  served;
+  logic [3:0]  from_rebuild;
+  logic [5:0]  grant_ce;
+  logic        grant_we;
+  logic [47:0] grant_addr;
+  logic        rebuild_valid;
+  logic [1:0]  rebuild_target;
+  logic [2:0]  rebuild_left_out;
+
+  sbuf_scheduler u_scheduler (
+    .clk              (clk),
+    .rst              (rst),
+    .head_valid       (read_waiting),
+    .head_addr        (32'd0),
+    .head_word        (8'd0),
+    .next_addr        (32'd0),
+    .next_word        (8'd0),
+    .read_weight      (16'h1111),
+    .served           (served),
+    .from_rebuild     (from_rebuild),
+    .stripe_valid     (head_valid),
+    .stripe_due       (head_due),
+    .stripe_addr      (head_addr),
+`ifndef OLD_PORTS
+    .stripe_age       (head_age),
+    .stripe_held      (head_held),
+`endif
+    .commit           (commit),
+    .grant_ce         (grant_ce),
+    .grant_we         (grant_we),
+    .grant_addr       (grant_addr),
+    .rebuild_valid    (rebuild_valid),
+    .rebuild_target   (rebuild_target),
+    .rebuild_left_out (rebuild_left_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Monitor
+  // ---------------------------------------------------------------------------
+
+  // complete is high in the cycle after edge T, so the count is the number of
+  // edges since T, and commit is high in the cycle after the grant's edge.
+  logic       armed = 1'b0;
+  logic       served_w = 1'b0;
+  logic [7:0] watched;
+  logic [9:0] edges;
+  logic [9:0] bound;
+  logic       granted;
+
+  assign bound   = 10'((limit == 8'd0) ? 8'd1 : limit) + 10'(2 * DEPTH + 1);
+  assign granted = (commit[0] & (head_addr[7:0] == watched)) | (commit[1] & (head_addr[15:8] == watched));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed    <= 1'b0;
+      served_w <= 1'b0;
+    end else if (!armed) begin
+      if (watch & complete[watch_port]) begin
+        armed    <= 1'b1;
+        watched     <= complete_addr[8*watch_port +: 8];
+        edges    <= 10'd1;
+      end
+    end else begin
+      if (edges != 10'h3ff) begin
+        edges <= edges + 10'd1;
+      end
+      if (granted & (edges >= 10'd2)) begin
+        served_w <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (started & armed & ~served_w) begin
+      assert (edges <= bound);
+    end
+  end
+
+endmodule
