@@ -10,7 +10,8 @@
 // T + 1 or earlier is of an older stripe) to T + max(L, 1) + 2D + 1.
 
 module commit_bound #(
-  parameter int DEPTH = 3
+  parameter int DEPTH     = 3,
+  parameter int LIMIT_MAX = 255
 ) (
   input  logic        clk,
   input  logic [1:0]  wr_valid,
@@ -32,7 +33,7 @@ module commit_bound #(
   always_ff @(posedge clk) begin
     started <= 1'b1;
     if (!started) begin
-      limit <= defer_limit;
+      limit <= (defer_limit > 8'(LIMIT_MAX)) ? 8'(LIMIT_MAX) : defer_limit;
     end
   end
 

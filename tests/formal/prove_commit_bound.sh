@@ -6,7 +6,8 @@
 # Proves with sby (abc pdr) that every stripe, or a newer one of its cell, is
 # written within the bound, for any inputs and any deferral limit. With
 # BOUND_MODE=bmc it checks only the first BOUND_STEPS cycles after reset (abc
-# bmc3), which finds short counterexamples in minutes. RTL_FOLDER
+# bmc3), which finds short counterexamples in minutes. BOUND_LIMIT_MAX caps
+# the deferral limit (default 255, every value). RTL_FOLDER
 # holds sbuf_write_port.sv and sbuf_scheduler.sv (default rtl/); ports and a
 # scheduler without the head age and hold signals are wired without them.
 set -euo pipefail
@@ -19,6 +20,7 @@ depths=${BOUND_DEPTHS:-1 2 3}
 limit=${BOUND_TIMEOUT:-3600}
 mode=${BOUND_MODE:-prove}
 steps=${BOUND_STEPS:-26}
+limit_max=${BOUND_LIMIT_MAX:-255}
 
 fail() {
   echo "prove_commit_bound: FAIL: $*" >&2
@@ -45,7 +47,7 @@ $([ "$mode" = bmc ] && printf 'mode bmc\ndepth %s' "$steps" || echo 'mode prove'
 $([ "$mode" = bmc ] && echo 'abc bmc3' || echo 'abc pdr')
 
 [script]
-read_slang --top commit_bound -G DEPTH=$depth $defines sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
+read_slang --top commit_bound -G DEPTH=$depth -G LIMIT_MAX=$limit_max $defines sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
 prep -top commit_bound
 memory_map
 opt_clean
@@ -57,7 +59,7 @@ sbuf_write_port.sv $rtl/sbuf_write_port.sv
 sbuf_scheduler.sv $rtl/sbuf_scheduler.sv
 commit_bound.sv $root/tests/formal/commit_bound.sv
 SBY
-  echo "prove_commit_bound: depth $depth ($mode)"
+  echo "prove_commit_bound: depth $depth ($mode, deferral limit 0 to $limit_max)"
   start=$(date +%s)
   (cd "$build" && timeout "$limit" sby -f "depth$depth.sby" > "depth$depth.log" 2>&1) || true
   status=$(cat "$build/depth$depth/status" 2>/dev/null || echo "no status")
