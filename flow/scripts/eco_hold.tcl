@@ -317,6 +317,29 @@ if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $end_iteration
 eco_step "detailed route"
+
+# A route that ends with violations (run F12: 591 markers, from 63 after the
+# first passes, around the hold buffers among write port 1's head entry) is
+# not delivered: the routed database is kept with its threshold swaps, and the
+# hold misses go to sign-off.
+set drc_file $::env(REPORTS_DIR)/5_eco_drc.rpt
+set drc_count 0
+if { [file exists $drc_file] } {
+  set channel [open $drc_file]
+  foreach line [split [read $channel] "\n"] {
+    if { [string match "*violation type*" $line] } {
+      incr drc_count
+    }
+  }
+  close $channel
+}
+if { $drc_count > 0 } {
+  utl::warn FLW 997 "The ECO route left $drc_count violations; the routed database is kept with its threshold swaps only"
+  file copy -force $::env(RESULTS_DIR)/5_route_swapped.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_route_swapped.sdc $::env(RESULTS_DIR)/5_route.sdc
+  file delete $::env(RESULTS_DIR)/5_eco_input.odb $::env(RESULTS_DIR)/5_eco_input.sdc
+  exit 0
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if { ![design_is_routed] } {
   utl::error FLW 993 "Nets are left unrouted after the ECO"
