@@ -93,7 +93,9 @@ pipeline model shows that the room is always there in time at its sizes
 The model contains the schedule stage (E1) and the bank access stage (E2), the
 write ports with four-beat assembly, a one-edge stage between the completing
 beat and the queue, and a queue with age, due and in-flight flags, the
-alternation between the ports, the read request buffers with the
+choice between the ports (the older head first, alternation between heads of
+equal age, no head granted on an edge on which a stripe enters its queue),
+the read request buffers with the
 registered ready of the interface document (Section 5.2), the round-robin
 pointer, the step-1 bank grants with merges, and the one rebuild with its
 usable-source rule, P1 left out when all five banks are usable and the
@@ -152,23 +154,27 @@ search bounded to five edges (four threads each), so the rule itself is not
 proved. Weights other than 1 and configuration writes are not modelled. A
 stripe always enters at age 1, so the takeover of a removed stripe's age and
 the order of a queue by age are not modelled either. The requeue run of the
-testbench checks them at depths 1 to 3.
+testbench checks them at depths 1 to 3, and the check of Section 7 covers them
+on the RTL.
 
 4. Results
 ==========
 
-The results below come from one run of ``make model`` on the project machine,
-with four threads at a load average of about 11. The depth-2 row comes from one
-run of the pipeline model with ``DEPTH`` set to 2 and three threads, outside the
-script.
+The depth-1 rows below come from one run of ``make model`` with four threads,
+with the pipeline model's choice between the ports of Section 3.1, beside a
+layout run and two proofs (about 14 cores busy). The depth-2 row comes from one
+run of the pipeline model of an earlier revision, which alternated between the
+ports and had no hold on the entry edge, with ``DEPTH`` set to 2 and three
+threads, outside the script; it was not run again. The depth-1 run reaches the
+same number of states as that revision's.
 
 .. table:: Model results
 
    ===================  =====  ==========  ============  ==========  ========
    Model                D      States      Rules fired   Run time    Result
    ===================  =====  ==========  ============  ==========  ========
-   sbuf_messages        2      1,807,904   15,516,204    71 s        Pass
-   sbuf_pipeline        1      293,476     31,297,440    268 s       Pass
+   sbuf_messages        2      1,807,904   15,516,204    57 s        Pass
+   sbuf_pipeline        1      293,476     31,297,440    226 s       Pass
    sbuf_pipeline        2      293,476     31,297,440    346 s       Pass
    ===================  =====  ==========  ============  ==========  ========
 
@@ -246,3 +252,86 @@ low, the block appends the beat to the partial cell, and a stripe completes
 from the words of two cells. The block cannot tell such a beat from the next
 word, so the ingress must start again with a first beat after a restart. The
 message model makes this assumption.
+
+7. Commit bound on the RTL
+==========================
+
+7.1 Contents
+------------
+
+``tests/formal/commit_bound.sv`` holds both write ports (``sbuf_write_port``
+at depth D) and the scheduler (``sbuf_scheduler``) as they are in the RTL, and
+``tests/formal/prove_commit_bound.sh`` checks it with sby at depths 1 to 3.
+Every input is free in every cycle: the beats of both ports (valid, first beat
+and one of eight cells), whether a read request waits on each read port, and
+the deferral limit, which the monitor takes on the reset edge and which then
+stays fixed (any value from 0 to 255, or up to ``BOUND_LIMIT_MAX``). Eight
+cells are enough to fill both queues at depth 3 and both assembly registers
+with different cells. The words are held at zero.
+
+A monitor picks one completed stripe, of either port and at any time after the
+reset, with a free input. The stripe completes on edge T, and the check fails
+when no grant of its cell is registered on any edge from T + 2 to
+T + max(L, 1) + 2D + 1, so that neither it nor a newer stripe of its cell is
+written by edge T + max(L, 1) + 2D + 2 (interface Section 4.3). A grant on edge
+T + 1 or earlier is of an older stripe and does not count. A stripe that found
+no room in its queue would never be written, so the check also covers room.
+
+``abc pdr`` proves the check for every input sequence (``mode prove``).
+``BOUND_MODE=bmc`` runs ``abc bmc3`` over the first ``BOUND_STEPS`` cycles after
+the reset (26 by default) instead, which finds short counterexamples in
+minutes but proves nothing beyond them.
+
+7.2 Left out
+------------
+
+Resets after the first, changes of the deferral limit after the reset, the
+read side beyond whether a request waits (read grants, merges and rebuilds
+take no part in the choice between a commit and reads), the data paths and
+more than eight cells.
+
+7.3 Results
+-----------
+
+Each row is one run of ``tests/formal/prove_commit_bound.sh`` on this machine,
+one thread each, beside other runs. A bmc row covers every input sequence of
+the given number of cycles from the reset and no longer one; an undecided
+proof is no pass.
+
+.. table:: Commit bound check on commit 45a61ea's RTL (write port and scheduler as on main)
+
+   =====  ====  ========  ==========  ===============  ===================================
+   D      Mode  Cycles    Limits      Run time         Result
+   =====  ====  ========  ==========  ===============  ===================================
+   1      pdr   all       0 to 255    4 s              Pass (proven)
+   2      bmc   26        0 to 255    about 4 min      Pass
+   3      bmc   26        0 to 255    about 5 min      Pass
+   2      bmc   32        0 to 7      22 s             Pass
+   3      bmc   32        0 to 7      132 s            Pass
+   2      bmc   48        0 to 7      44 s             Pass
+   ROWS_PENDING
+   =====  ====  ========  ==========  ===============  ===================================
+
+7.4 Counterexamples
+-------------------
+
+Each of the following was found by this check, and each is a design that
+the repository held or tried.
+
+* Commit 15768cf (release 1.3's queue, with the registered age compares):
+  ``BOUND_MODE=bmc`` fails at depth 3 after 25 cycles, at a deferral limit of
+  11, in 92 s. A stripe that takes over an age from the other queue lands
+  behind that queue's younger head, as in the run ``requeue``'s case
+  ``timed_move`` of the testbench, which fails on that commit too.
+* Commit 1842bd2 (the queue ordered from the head, no grant of a head on its
+  own queue's entry edge, alternation between the ports): ``abc pdr`` fails
+  at depth 2 after 24 cycles, at a limit of 4. A stripe entering on the edge
+  of the other queue's grant of its cell takes the granted stripe's age and
+  goes ahead of the watched stripe, and the alternation then grants the other
+  port's younger head before it. The scheduler now grants the older head
+  first.
+* A variant, never committed, that also held a head on the edge on which a
+  newer stripe of its cell entered the other queue: ``abc bmc3`` fails at
+  depth 2 after 16 cycles, at a limit of 4. Each completion of the cell on
+  either port moved the age and held the head for an edge, so the held
+  edges outnumbered the grants.

@@ -163,10 +163,14 @@ that writes it, and the scheduler does not grant it again. At most one commit
 is in flight at a time, because one port's SRAM write falls on the same edge
 that registers the next grant.
 
-* When any head stripe is due, a commit is granted. When both are due, the port
-  that was not granted the last commit wins.
+A head stripe is not granted on an edge on which a stripe enters its queue
+(Section 5), and a head that may be granted in a cycle is called open.
+
+* When any open head stripe is due, a commit is granted. When both are due,
+  the older head, by the registered ages of Section 5, wins, and between heads
+  of equal age the port that was not granted the last commit wins.
 * Otherwise, when no read port has a request waiting and a head stripe is
-  present, a commit is granted, with the same rule between the ports.
+  open, a commit is granted, with the same rule between the ports.
 * Otherwise the reads are granted.
 
 A commit takes all six banks, so no read is granted with it.
@@ -222,52 +226,71 @@ document (Section 4.1).
 When a stripe enters its queue, every older stripe for the same cell that waits
 in either queue, and is not in flight, is removed on the same edge. When both
 ports complete a stripe for one cell on one edge, both would enter on the same
-edge, so port 0's stripe is removed and port 1's enters its queue. A stripe
-whose grant is registered on the edge on which a newer stripe for its cell
-enters its queue is in flight, so it is still written, one edge before the newer
-stripe can be. A queue therefore holds at most one stripe for a cell that is not
-in flight, and the last completed stripe for a cell is the one that remains.
+edge, so port 0's stripe is removed and port 1's enters its queue. No head is
+granted on an edge on which a stripe enters its own queue (Section 4.1). A head
+of the other queue whose grant is registered on the edge on which a newer
+stripe for its cell enters is in flight, so it is still written, one edge
+before the newer stripe can be. A queue therefore holds at most one stripe for
+a cell that is not in flight, and the last completed stripe for a cell is the
+one that remains.
 
 The age of a new stripe is 1 on the edge on which it enters, so it counts the
 edges since the stripe completed. A stripe that removes an older one takes over
 the older stripe's age. So does a stripe that enters its queue on the edge that
-registers the grant of an older stripe of its cell at the head of either queue,
-which is then written anyway, so the newer stripe is due at once. Without this, two
-ports that keep rewriting one cell faster than the deferral limit would restart
-the age on every stripe and the cell would never be committed.
+registers the grant of an older stripe of its cell at the head of the other
+queue, which is then written anyway, so the newer stripe is due at once.
+Without this, two ports that keep rewriting one cell faster than the deferral
+limit would restart the age on every stripe and the cell would never be
+committed.
 
-Behind the head, a queue is kept in order of age, oldest first. A new stripe
-is placed behind every stripe of its queue whose age is at least the age that
-it carries, and ahead of the younger ones, which move one entry back. A stripe
-that starts at age 1 therefore goes to the tail, and a stripe that took over an
-age never waits for a younger stripe other than the head. The head keeps its
-entry, because its grant may be registered on the edge on which the new stripe
-enters, with its address already in the grant registers. Only a stripe that
-took over an age can be older than the head, so a port's head is due when any
-of its stripes is due.
+Each queue is kept in order of age from the head to the tail, oldest first. A
+new stripe is placed behind every stripe of its queue whose age is at least the
+age that it carries, and ahead of the younger ones, the head included, which
+move one entry back. The head may move, because no grant of it is registered on
+an edge on which a stripe enters its queue. A stripe that starts at age 1
+therefore goes to the tail, and a stripe that took over an age, from either
+queue, never waits for a younger stripe of its queue. The head is the oldest
+stripe of its queue, so a port's head is due when any of its stripes is due,
+and of two due heads the scheduler grants the older one first.
 
 A write port learns that its head was granted only one cycle after the grant
-is registered. When an entering stripe removes the head of its queue, the
-head's entry therefore stays empty for one cycle, with the removed stripe's
-words still in it, so that a grant registered on that same edge writes the
-removed stripe and not a younger one. The head is the stripe in the head
-entry before the edge, so a stripe behind a head that is written on that edge,
-or one that moves up into an empty head entry, leaves no empty entry when it is
-removed. The stripes behind move up one edge
-later, and a stripe that took over the removed head's age is granted one edge
-later than its age alone would allow. The bound below includes this cycle.
+is registered. When the other port's entering stripe removes the head of a
+queue into which no stripe enters on that edge, the head's entry therefore
+stays empty for one cycle, with the removed stripe's words still in it, so
+that a grant registered on that same edge writes the removed stripe and not a
+younger one. The stripes behind move up one edge later.
 
 A stripe that completes on edge T is committed on or after edge T + 3 and on or
 before edge T + max(L, 1) + 2D + 2, with D the queue depth. A stripe that
 removes it and takes over its age is committed by the same edge. The age
 becomes due on edge T + max(L, 1) at the latest, since the stripe is in its
-queue from edge T + 1. The stripes ahead of the one that holds the age are the
-head and stripes at least as old, so every one of them is due while it is due,
-and the port's head stays due until that stripe is written. Each stripe ahead
-takes at most two cycles from grant to removal, and the other port can take at
-most one commit between two of them. The requeue run of the testbench checks
-the bound with both ports rewriting one cell at random, including ages carried
-from one queue to the other, at every depth from 1 to 3.
+queue from edge T + 1. From then on the stripes ahead of the one that holds the
+age are at least as old, so they are due and the port's head is due. A younger
+head of the other port is granted before it only on an edge on which this
+port's head cannot be: in the cycle after its own grant, while it is in
+flight, in the cycle in which its entry is held empty, or on an edge on which
+a stripe enters its queue, which happens at most once in four edges, since a
+port completes at most one stripe in four cycles.
+When a newer stripe of the cell completes on the other port, the age moves to
+the other queue, where the stripe is again placed behind older stripes only.
+These steps alone do not give the bound, since an age can move many times and
+stripes that take over older ages from the other queue's grants can go ahead
+of it. The bound is therefore checked on the design itself by
+``tests/formal/prove_commit_bound.sh`` (the models document, Section 7). The
+testbench run ``requeue`` checks it at depths 1 to 3, and the run ``commit``
+checks the edges of the rules above at depth 3.
+
+``wr{p}_ready`` is low only at a reset, because a queue always has room when a
+stripe enters it. No stripe enters on an edge after which its port holds three
+words of a cell, so a queue that is full after such an edge t was full before
+it, with a head that was not in flight, since an in-flight head leaves on edge
+t. No stripe enters that queue on edge t or t + 1, so its head is open on both.
+A full queue makes its head due, so the head is granted on edge t, or on edge
+t + 1 when the other port's head is granted on edge t. The head then leaves on
+edge t + 1 or t + 2, and the next stripe of the port completes on edge t + 1 at
+the earliest and enters on edge t + 2. Streaming writes therefore never stall
+at any depth from 1 to 3; a stripe that found no room would never be written,
+and the proof of the bound covers that too.
 
 ``wr{p}_ready`` is low only at a reset, because a queue always has room when a
 stripe enters it. No stripe enters on an edge after which its port holds three
@@ -366,7 +389,9 @@ gives at its deepest allowed queue: 42,217 synthesized cells at depth 3 (run
 longest behind reads. The write port's stripe stage (Section 5) added a fourth
 assembly word, and the build of run P4 synthesizes 42,366 cells with 7,127
 flip-flops. The age order of the stripe queue and the third reset register
-bring run F10 to 44,865 cells with 7,128 flip-flops. The estimate of 50,000 cells is not reached without
+bring run F10 to 44,865 cells with 7,128 flip-flops, and the order from the
+head, the held heads and the registered age compares of Section 5 bring run F12
+to 47,218 cells with the same flip-flops. The estimate of 50,000 cells is not reached without
 padding, and no logic is added to reach it. Timing repair, the clock tree and
 scan add cells after synthesis. The cell area excludes the six SRAMs (8,427 um2
 together).

@@ -82,6 +82,8 @@ followed.
    g1     F9's tree, commit 3cd213b       global rt.   -14.7     n/a        +8.4      0         n/a   n/a     n/a         release_build.rst
    F10    commit 3cd213b, sign-off        final        +1.6      0          +5.6      n/a       0     50,822  7,224       release_build.rst
    F11    commit e44ba11, sign-off        final        +0.8      0          +5.8      n/a       0     n/a     7,224       release_build.rst
+   F12    commit 45a61ea, sign-off        final        -1.1      -1.1       +3.1      n/a       31    n/a     7,377       release_build.rst
+   t1     F12's placement, SRAM feed      clock tree   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

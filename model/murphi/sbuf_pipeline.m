@@ -82,9 +82,19 @@ begin
   return n;
 end;
 
+-- No head is granted on an edge on which a stripe enters its queue.
 function grantable(p : wport_t) : boolean;
 begin
-  return wport[p].queue[0].valid & !wport[p].queue[0].inflight;
+  return wport[p].queue[0].valid & !wport[p].queue[0].inflight
+         & !wport[p].staged;
+end;
+
+-- Of two qualifying heads the older goes first, equal ages alternate.
+function first_port() : wport_t;
+begin
+  if wport[0].queue[0].age > wport[1].queue[0].age then return 0; endif;
+  if wport[1].queue[0].age > wport[0].queue[0].age then return 1; endif;
+  return 1 - last;
 end;
 
 function due(p : wport_t) : boolean;
@@ -253,13 +263,13 @@ begin
 
   if due(0) | due(1) then
     commit_next.valid := true;
-    if due(0) & due(1) then commit_next.port := 1 - last;
+    if due(0) & due(1) then commit_next.port := first_port();
     elsif due(0) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;
   elsif !any_waiting() & (grantable(0) | grantable(1)) then
     commit_next.valid := true;
-    if grantable(0) & grantable(1) then commit_next.port := 1 - last;
+    if grantable(0) & grantable(1) then commit_next.port := first_port();
     elsif grantable(0) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;

@@ -24,25 +24,76 @@ e13d67d (F6e) and daaa2ee (F7).
 
 ## Status
 
-**Release 1.3 is signed off.** Its layout is run F10, one `make signoff` of
-commit 3cd213b in a clean clone (18:10 to 20:15 on 2026-12-24). That run read
-`SIGNOFF FAIL` on two checks only (`runs/signoff_F10.log`): `crossings`,
-because the reset synchronizer's crossing entry listed `func` alone while
-`shift` now leaves `scan_en` free, and `record`, because the design's figures
-moved (section 17). Commit eeb14a5 lists the crossing in both modes and
-changes no file that the flow reads. On F10's build at that commit,
-`signoff run --record` gave `SIGNOFF PASS`, 28 passed
-(`runs/signoff_F10_record.log`), and at commit e44ba11 `signoff run
---release` gave `SIGNOFF PASS`, 29 passed, record 21 of 21, nothing open
-(`runs/signoff_F10_release.log`). The project's own checks passed, 12 of 12.
-Every figure in the table below is from F10. Run F11, one `make signoff` of
-commit e44ba11 in a clean clone at F10's path (20:48 to 23:11), then gave
-`SIGNOFF PASS` in one call, 29 passed, record 21 of 21, and the project's
-checks 12 of 12, with setup +0.8 ps at SS and hold +5.8 ps at FF
-(`runs/signoff_F11.log`, `runs/release_build.rst` section 18).
+**Release 1.3 is the last signed-off release**, and main is not signed off.
+Release 1.3's layout is run F10, one `make signoff` of commit 3cd213b in a
+clean clone, signed off with `signoff run --release` at commit e44ba11
+(`SIGNOFF PASS`, 29 passed, record 21 of 21; section "Release 1.3" below);
+run F11, one `make signoff` of e44ba11, gave `SIGNOFF PASS` in one call.
+Every figure in the table of targets below is from F10.
 
-Against release 1.2, the design and the flow have these changes, each with
-its test:
+Release 1.3 has one fault found since: an age that moves between the two
+stripe queues can hold a cell past the commit bound of interface Section 4.3
+at depth 3 (the bench case below fails on it). Main mends it:
+
+1. Commit bound. Each stripe queue is kept in order of age from its head, so
+   a stripe that takes over an age from either queue goes ahead of every
+   younger stripe, the head included. No head is granted on an edge on which
+   a stripe enters its own queue, which frees the head entry for that, and
+   of two due heads the scheduler grants the older one first, alternating
+   only between heads of equal age (spec Sections 4.1 and 5). The run
+   `requeue` of the bench has the case `timed_move`, whose age moves six
+   times between the queues at a deferral limit of 13; on release 1.3's RTL
+   a read sampled 26 edges after the watched stripe completed returned an
+   older stripe. The run `commit` checks the new choice between the ports at
+   exact edges. `tests/formal/prove_commit_bound.sh` checks the bound on
+   both write ports and the scheduler with every input free (models
+   document, Section 7): proven at depth 1 for every deferral limit; at
+   depths 2 and 3 no miss within 26 cycles of the reset for every limit and
+   within 48 cycles for limits 0 to 7, and the unbounded proofs did not end
+   (item 2 below).
+2. Registered age compares (commit 310d480): the ages are compared ahead of
+   the address match, on registers only.
+3. Routed-database repair: a repair whose detailed route ends with
+   violations is not delivered; the routed database is kept with its
+   threshold swaps (commit b41a7e8).
+
+Run F12, one `make signoff` of commit 45a61ea (01:19 to 04:25 on
+2026-12-25; the clone was moved on to 1840093, bench and formal check only,
+during global route), gave `SIGNOFF FAIL`, 24 passed (`runs/signoff_F12.log`,
+`runs/release_build.rst` section 19): `routing`, `drc` and `lvs` (45 shorts)
+from the repair's route, which ended with 591 markers around write port 1's
+head entry; `slack`, setup -1.1 ps at SS on one endpoint (write port 1's
+`complete_addr` to its head entry); and `record`, since the design grew
+(47,218 cells after synthesis against 44,865). Hold passed everywhere
+(+3.1 ps at FF). The project's checks passed 11 of 12: the clock insertion
+delay was 361.3 ps at SS against at most 350 ps (skew 60.4 ps).
+
+Still open:
+
+1. A signed-off layout of main. F12 misses the insertion delay, the repair's
+   route and 1.1 ps of setup (section 19 of the run record). The tree's
+   branch target was 358.1 ps against F10's 340.0 ps; the SRAMs do not set it
+   (trial t1), and the branch that does has not been found yet.
+2. The commit bound at depths 2 and 3 is checked only over bounded runs from
+   the reset. `abc pdr` ran for over two hours at each of these depths, for
+   limits 0 to 7 and for every limit, without a verdict.
+3. Hold buffers: 3,032 in F10, not a few hundred.
+4. Mutants. Two mutants survive the bench, and neither can be told apart at
+   the ports: the reset value of an entry's due flag written to another
+   entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
+   that are invalid after reset and loaded before they are read.
+5. Bench at other depths. The exact-edge checks of the runs `ordering`,
+   `config` and `commit` assume depth 3 and fail at depths 1 and 2; at those
+   depths only `workload` and `requeue` are run (`tests/run_depths.sh`).
+6. Release 1.2's hand-off has two faults that release 1.3 mends: its SDC
+   sources the sign-off command's helper, and its LEF closes the two outer
+   tracks on each side of every M7 stripe.
+
+`tests/formal/prove_write_ports.sh` proves the pair of write ports of commit
+986dc6e equal to that of release 1.3; it runs at commits 986dc6e to 15768cf
+and no longer at main, whose write port has the new head outputs.
+
+Release 1.3's changes against release 1.2, each with its test:
 
 1. Reset. A third synchronizer register drives the logic's reset, and the
    readies are cleared from the second one, so every ready is low in the cycle
@@ -50,12 +101,10 @@ its test:
    The bench run `reset_load` offers a transfer on every port in every cycle
    across eight resets; on the earlier RTL it found 16 beats, 12 requests and
    8 packets taken and dropped.
-2. Commit bound. Behind the head, each stripe queue is kept in order of age,
-   so a stripe that takes over an age no longer waits behind younger ones
-   (spec Section 5). The bench checks the rule of interface Section 4.3 on
-   every read, and the run `requeue` repeats the case that missed the bound
-   at depth 3 by up to 4 edges, with random rewrites at depths 1 to 3
-   (`tests/run_depths.sh`).
+2. Commit bound. Behind the head, each stripe queue was kept in order of age,
+   so that a stripe taking over an age of its own queue no longer waited
+   behind younger ones; the case of an age moved to the other queue is the
+   fault above.
 3. Scan enable. The `shift` mode leaves `scan_en` free and holds no scan-enable
    pin, so the paths from `scan_en` to the 7,128 SE pins and to the clock
    gates' test enables are timed at SS and FF, and the routed-database repair
@@ -71,40 +120,9 @@ its test:
    with the flow's SDC.
 6. Clock tree. After the branch balancing, every subtree whose latest sink
    lies more than 16 ps before the branch target gets delay buffers
-   (`runs/release_build.rst`, section 16): the clock tree check at the tree
-   stage read 49.9 ps in run F9 against 83.0 ps for the flow of run F8.
+   (`runs/release_build.rst`, section 16).
 7. Global route. The incremental routes of the repair may end with overflow,
    and the design is routed again in full if the last one leaves any.
-
-Still open:
-
-1. Setup margin. The age order of the stripe queue added an 8-bit compare
-   before the queue's load enables. F10 meets setup at SS by 1.6 ps after the
-   routed-database repair (2 threshold swaps); before it, the flow read
-   +3.0 ps after the tree and -14.7 ps after the global-route repair, with the
-   worst paths from a write port's `complete_addr` to the clock gates of its
-   queue. Commit 310d480, after release 1.3 and not laid out yet, compares the
-   registered ages ahead of the address match, so that only AND and OR logic
-   follows it. `tests/formal/prove_write_ports.sh` proves the pair of write
-   ports equal to that of release 1.3 at depths 1 to 3 from every state after
-   a reset (sby, k-induction), and a clock-tree trial of it read the worst
-   write-port path at +7.7 ps against +3.1 ps.
-2. Hold buffers: 3,032 in F10 (379 delay cells at input pins, 474 on scan
-   inputs, 2,159 functional, 20 at SRAM inputs), not a few hundred.
-3. Mutants. Two mutants survive the bench, and neither can be told apart at
-   the ports: the reset value of an entry's due flag written to another
-   entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
-   that are invalid after reset and loaded before they are read.
-4. Bench at other depths. The exact-edge checks of the runs `ordering`,
-   `config` and `commit` assume depth 3 and fail at depths 1 and 2; at those
-   depths only `workload` and `requeue` are run (`tests/run_depths.sh`).
-5. The bound of item 2 is argued in spec Section 5 for a stripe that stays in
-   its queue; an age that moves between the two queues more than once is
-   covered only by the random runs. The Murphi pipeline model starts every
-   stripe at age 1 and models no age takeover.
-6. Release 1.2's hand-off has two faults that the current flow mends: its
-   SDC sources the sign-off command's helper (item 5), and its LEF closes
-   the two outer tracks on each side of every M7 stripe (item 4).
 
 ## Release 1.3
 
@@ -124,7 +142,9 @@ Still open:
 - Delivered, under `build/handoff/` of that build: as for release 1.0, with
   the SDC of `func` and `shift` for SS and FF in place of the flow's SDC, and
   the release run's `report.json` (27 files in `MANIFEST.txt`).
-- Open: the items of the status section.
+- Open: the items of the status section at the time; since found, an age
+  that moves between the stripe queues can miss the commit bound at depth 3
+  (status section), mended on main and not yet in a signed-off release.
 
 ## Release 1.2
 
@@ -193,8 +213,9 @@ Still open:
 
 ## Targets and results
 
-Each figure is from run F10 (one `make signoff` of commit 3cd213b) unless
-named otherwise. The sign-off figures come from the run's `report.json`
+Each figure is from run F10 (one `make signoff` of commit 3cd213b, release
+1.3) unless named otherwise; main's run F12 is not signed off, and its
+figures are in section 19 of the run record. The sign-off figures come from the run's `report.json`
 (kept as `build/handoff/signoff/report.json`; the run's output is
 `runs/signoff_F10.log`), and the run is recorded in `runs/release_build.rst`,
 section 17. The figures of releases 1.0 (F5), 1.1 (F6e) and 1.2 (F7) are in
@@ -244,7 +265,7 @@ checks for the rest.
 | `make cts route final` | Clock tree, routing and the final database and GDS |
 | `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in one pass with `scan_en` free, with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB; run F10 on a newer machine: 2 h 05 min, detailed routing 51 min and 24.6 GB) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB; run F10 on a newer machine: 2 h 05 min, detailed routing 51 min and 24.6 GB; run F12: 3 h 06 min, detailed routing 68 min and the repair's route 31 min) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
