@@ -84,6 +84,7 @@ followed.
    F11    commit e44ba11, sign-off        final        +0.8      0          +5.8      n/a       0     n/a     7,224       release_build.rst
    F12    commit 45a61ea, sign-off        final        -1.1      -1.1       +3.1      n/a       31    n/a     7,377       release_build.rst
    t1     F12's placement, SRAM feed      clock tree   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   t2     F12's placement, latest branch  clock tree   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,

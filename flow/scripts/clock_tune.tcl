@@ -160,6 +160,7 @@ proc clock_tune::balance { before after } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     set centres {}
     set latest -1e30
+    set latest_pin ""
     foreach iterm $pins {
       set below [lsort -real [branch_arrivals $iterm]]
       if { [llength $below] == 0 } {
@@ -168,7 +169,14 @@ proc clock_tune::balance { before after } {
       }
       set centre [expr { ([lindex $below 0] + [lindex $below end]) / 2.0 }]
       lappend centres $centre
+      if { $centre > $latest } {
+        set latest_pin [format "%s/%s, sinks from %.1f to %.1f ps" [[$iterm getInst] getName] \
+                          [[$iterm getMTerm] getName] [lindex $below 0] [lindex $below end]]
+      }
       set latest [expr { max($latest, $centre) }]
+    }
+    if { $round == 1 } {
+      utl::info FLW 989 "Latest branch before balancing: $latest_pin"
     }
     if { $target eq "" } {
       set target $latest

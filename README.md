@@ -72,8 +72,9 @@ Still open:
 
 1. A signed-off layout of main. F12 misses the insertion delay, the repair's
    route and 1.1 ps of setup (section 19 of the run record). The tree's
-   branch target was 358.1 ps against F10's 340.0 ps; the SRAMs do not set it
-   (trial t1), and the branch that does has not been found yet.
+   branch target was 358.1 ps against F10's 340.0 ps, set by write port 1's
+   clock gate of the 128 `word1` assembly registers, whose sinks spread from
+   335.5 to 380.8 ps (trial t2); every other branch is padded up to it.
 2. The commit bound at depths 2 and 3 is checked only over bounded runs from
    the reset. `abc pdr` ran for over two hours at each of these depths, for
    limits 0 to 7 and for every limit, without a verdict.
