@@ -68,6 +68,12 @@ head entry; `slack`, setup -1.1 ps at SS on one endpoint (write port 1's
 (+3.1 ps at FF). The project's checks passed 11 of 12: the clock insertion
 delay was 361.3 ps at SS against at most 350 ps (skew 60.4 ps).
 
+Run F12s kept F12's routed database with its threshold swaps only, as the
+repair now does when its route fails: routing, DRC, LVS and setup then pass,
+and `SIGNOFF FAIL` remains on 7 hold endpoints at FF (worst -5.0 ps, write
+port 1's head entry), 4 pins over the slew limit and the record
+(`runs/signoff_F12s.log`, section 20).
+
 Still open:
 
 1. A signed-off layout of main. F12 misses the insertion delay, the repair's
