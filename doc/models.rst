@@ -298,18 +298,24 @@ one thread each, beside other runs. A bmc row covers every input sequence of
 the given number of cycles from the reset and no longer one; an undecided
 proof is no pass.
 
-.. table:: Commit bound check on commit 45a61ea's RTL (write port and scheduler as on main)
+.. table:: Commit bound check on the write port and scheduler of commit 45a61ea (as on main)
 
    =====  ====  ========  ==========  ===============  ===================================
    D      Mode  Cycles    Limits      Run time         Result
    =====  ====  ========  ==========  ===============  ===================================
    1      pdr   all       0 to 255    4 s              Pass (proven)
-   2      bmc   26        0 to 255    about 4 min      Pass
-   3      bmc   26        0 to 255    about 5 min      Pass
+   2      bmc   26        0 to 255    52 s             Pass
+   3      bmc   26        0 to 255    147 s            Pass
+   2      bmc   30        0 to 255    727 s            Pass
+   3      bmc   30        0 to 255    over 40 min      Not finished (27 cycles done)
    2      bmc   32        0 to 7      22 s             Pass
    3      bmc   32        0 to 7      132 s            Pass
    2      bmc   48        0 to 7      44 s             Pass
-   ROWS_PENDING
+   3      bmc   48        0 to 7      1,677 s          Pass
+   2      pdr   all       0 to 7      over 3 h         Undecided (frame 22), stopped
+   3      pdr   all       0 to 7      over 3 h         Undecided (frame 16), stopped
+   2      pdr   all       0 to 255    75 min, 45 min   Undecided, stopped (two runs)
+   3      pdr   all       0 to 255    75 min           Undecided, stopped
    =====  ====  ========  ==========  ===============  ===================================
 
 7.4 Counterexamples

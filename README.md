@@ -48,9 +48,9 @@ at depth 3 (the bench case below fails on it). Main mends it:
    exact edges. `tests/formal/prove_commit_bound.sh` checks the bound on
    both write ports and the scheduler with every input free (models
    document, Section 7): proven at depth 1 for every deferral limit; at
-   depths 2 and 3 no miss within 26 cycles of the reset for every limit and
-   within 48 cycles for limits 0 to 7, and the unbounded proofs did not end
-   (item 2 below).
+   depths 2 and 3 no miss within 26 cycles of the reset (30 at depth 2) for
+   every limit and within 48 cycles for limits 0 to 7, and the unbounded
+   proofs did not end (item 2 below).
 2. Registered age compares (commit 310d480): the ages are compared ahead of
    the address match, on registers only.
 3. Routed-database repair: a repair whose detailed route ends with
@@ -82,8 +82,9 @@ Still open:
    clock gate of the 128 `word1` assembly registers, whose sinks spread from
    335.5 to 380.8 ps (trial t2); every other branch is padded up to it.
 2. The commit bound at depths 2 and 3 is checked only over bounded runs from
-   the reset. `abc pdr` ran for over two hours at each of these depths, for
-   limits 0 to 7 and for every limit, without a verdict.
+   the reset. `abc pdr` ran for over three hours at each of these depths for
+   limits 0 to 7, and for 45 to 75 minutes for every limit, without a
+   verdict.
 3. Hold buffers: 3,032 in F10, not a few hundred.
 4. Mutants. Two mutants survive the bench, and neither can be told apart at
    the ports: the reset value of an entry's due flag written to another
