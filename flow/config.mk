@@ -121,9 +121,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 export CLOCK_GATE_TREE_CELL   = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # The write ports' gates drove up to 520 registers over 80 x 80 um, three
-# buffer levels and 160 ps below the gate, so gates are cloned by place
-# for every 130 registers (about two levels each)
-export CLOCK_GATE_MAX_SINKS   = 130
+# buffer levels and 160 ps below the gate, so gates are cloned by place.
+# At 130 registers a copy, write port 1's gate of its 128 word1 registers
+# (sinks 335.5 to 380.8 ps) set the balancing target of run F12 (358.1 ps)
+# and the insertion delay (361.3 ps); at 64, trial t3 on F12's placement read
+# a target of 304.9 ps, 310.1 ps of insertion and 39.0 ps of skew.
+export CLOCK_GATE_MAX_SINKS   = 64
 
 # Leaf buffers more than 10 um from their registers' centre are moved there
 # (flow/scripts/leaf_move.tcl, from cts_repair.tcl).

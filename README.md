@@ -80,7 +80,10 @@ Still open:
    route and 1.1 ps of setup (section 19 of the run record). The tree's
    branch target was 358.1 ps against F10's 340.0 ps, set by write port 1's
    clock gate of the 128 `word1` assembly registers, whose sinks spread from
-   335.5 to 380.8 ps (trial t2); every other branch is padded up to it.
+   335.5 to 380.8 ps (trial t2); every other branch is padded up to it. With
+   at most 64 registers for each clock gate copy (the flow's setting from
+   this commit on), the tree stage on F12's placement read 310.1 ps of
+   insertion and 39.0 ps of skew (trial t3); no layout of it is routed yet.
 2. The commit bound at depths 2 and 3 is checked only over bounded runs from
    the reset. `abc pdr` ran for over three hours at each of these depths for
    limits 0 to 7, and for 45 to 75 minutes for every limit, without a
