@@ -283,7 +283,7 @@ commit that froze the RTL (5 passed, 0 failed). It passed again on commit
 b5b64fb (5 passed, 0 failed) in 6 minutes, reusing the placed database that
 the earlier run left in `build/`, so that run did not repeat the flow.
 `.ci/run` passed in a clean clone of commit e29c789 with an empty `build/`
-and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). It passed again in clean clones with an empty `HOME` of commit bada8d2 (17:01 to 17:16 on 2026-12-24) and of commit 986dc6e (21:10 to 21:25), 5 passed, 0 failed each. From placement, run F1 took about 3 h 20 min:
+and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). It passed again in clean clones with an empty `HOME` of commit bada8d2 (17:01 to 17:16 on 2026-12-24) and of commit 986dc6e (21:10 to 21:25), and of commit 4fdc107 (04:38 to 04:54 on 2026-12-25), 5 passed, 0 failed each. From placement, run F1 took about 3 h 20 min:
 clock tree 8 min, global route 66 min (most of it in hold repair), detailed
 route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
 run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
