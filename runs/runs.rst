@@ -86,6 +86,7 @@ followed.
    t1     F12's placement, SRAM feed      clock tree   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    t2     F12's placement, latest branch  clock tree   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
    t3     F12's placement, 64 per gate    clock tree   +5.1      0          +12.1     n/a       n/a   n/a     n/a         release_build.rst
+   t3r    t3 routed, sign-off             final        +3.8      0          -2.5      n/a       0     n/a     n/a         release_build.rst
    F12s   F12, swaps only, sign-off       final        pass      0          -5.0      n/a       0     n/a     7,375       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 

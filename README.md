@@ -83,12 +83,20 @@ Still open:
    335.5 to 380.8 ps (trial t2); every other branch is padded up to it. With
    at most 64 registers for each clock gate copy (the flow's setting from
    this commit on), the tree stage on F12's placement read 310.1 ps of
-   insertion and 39.0 ps of skew (trial t3); no layout of it is routed yet.
+   insertion and 39.0 ps of skew (trial t3). Run t3r routed that tree and
+   ran the sign-off command (not a clean `make signoff`; section 21):
+   `SIGNOFF FAIL`, 27 passed, on hold at FF, -2.5 ps at 2 input-port paths
+   (`wr0_data` to write port 0's `word0`), and on the record (47,218 cells
+   after synthesis against 44,865); setup +3.8 ps at SS, routing, DRC, LVS
+   and the clock tree check passed (303.4 ps of insertion, 42.7 ps of skew,
+   extracted), with 1,512 hold buffers (`runs/signoff_t3r.log`). Next: hold
+   at the input ports, then one clean `make signoff` of main and the
+   record.
 2. The commit bound at depths 2 and 3 is checked only over bounded runs from
    the reset. `abc pdr` ran for over three hours at each of these depths for
    limits 0 to 7, and for 45 to 75 minutes for every limit, without a
    verdict.
-3. Hold buffers: 3,032 in F10, not a few hundred.
+3. Hold buffers: 3,032 in F10 and 1,512 in t3r, not a few hundred.
 4. Mutants. Two mutants survive the bench, and neither can be told apart at
    the ports: the reset value of an entry's due flag written to another
    entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
