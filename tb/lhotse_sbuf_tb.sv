@@ -1448,6 +1448,44 @@ module lhotse_sbuf_tb;
     cycles(40);
   endtask
 
+  // Both write ports stream with no gap, port 0 on the even cells 0 to 14 and
+  // port 1 on the odd cells 1 to 15, so no stripe removes another, and port
+  // 1's stripes complete two edges after port 0's. Every read port keeps
+  // requests for cells 0 to 15 waiting. The limit is set to high_limit, the
+  // queues fill, and after change_after edges the limit is lowered to
+  // low_limit while the traffic goes on for run_after edges. The read check
+  // of interface Section 4.3 then judges every read at the lowered limit.
+  task automatic timed_rate(int high_limit, int low_limit, int change_after, int run_after);
+    longint first;
+    int     stripes;
+    cfg_write(REG_DEFER, 16'(high_limit));
+    wait_config();
+    wait_settled();
+    for (int p = 0; p < 4; p++) begin
+      rd_mode[p] = 1;
+      rd_word[p] = -1;
+      rd_cells[p].delete();
+      for (int c = 0; c < 16; c++)
+        rd_cells[p].push_back(8'(c));
+    end
+    cycles(4);
+    first = edge_count + 3;
+    stripes = (change_after + run_after) / 4 + 1;
+    place_cell(0, 8'd0, random_data::stripe(), first);
+    place_cell(1, 8'd1, random_data::stripe(), first + 2);
+    for (int n = 1; n < stripes; n++) begin
+      write_cell(0, 8'(2 * (n % 8)), random_data::stripe());
+      write_cell(1, 8'(2 * (n % 8) + 1), random_data::stripe());
+    end
+    cycles(change_after);
+    cfg_write(REG_DEFER, 16'(low_limit));
+    placed(0, first + 4 * stripes - 1);
+    placed(1, first + 4 * stripes + 1);
+    stop_streams();
+    wait_reads();
+    wait_settled();
+  endtask
+
   // ===========================================================================
   // Commits in flight when a newer stripe completes
   // ===========================================================================
@@ -2300,6 +2338,10 @@ module lhotse_sbuf_tb;
     stop_streams();
     wait_reads();
     wait_settled();
+
+    // limit lowered while both ports stream into full queues
+    timed_rate(20, 0, 100, 400);
+    timed_rate(20, 1, 100, 400);
 
     // random rewrites, read ports 0 to 2 on cell 0
     foreach (limits[n]) begin
