@@ -51,8 +51,8 @@ module sbuf_scheduler (
   logic [7:0] commit_addr;
 
   // A granted head stays in flight until its write edge. A held head is not
-  // granted: a stripe enters its queue on the coming edge and may be placed
-  // ahead of it, since it may carry an older age.
+  // granted: the coming edge removes it from its entry or places a stripe
+  // with an older age ahead of it.
   assign stripe_open  = stripe_valid & ~commit & ~stripe_held;
   assign open_due     = stripe_open & stripe_due;
   assign read_waiting = |head_valid;

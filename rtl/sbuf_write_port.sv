@@ -181,6 +181,7 @@ module sbuf_write_port #(
   logic             incoming_due;
   logic             queue_full;
   logic             hold_head;
+  logic             ahead_of_head;
   logic             any_due;
 
   // older stripes of an entering cell
@@ -190,13 +191,18 @@ module sbuf_write_port #(
     end
   end
 
-  // The scheduler registers no grant of the head on an edge on which a stripe
-  // enters this queue, so on such an edge the head's entry is free and the
-  // head may move back. A head that the other port's stripe cancels may have
-  // been granted on this very edge, so its entry then stays empty for one
-  // cycle with the old stripe in place, and a commit in that cycle writes the
-  // old stripe instead of a younger one.
-  assign head_held = complete;
+  // A grant takes the head's address on its edge and the head's data in the
+  // cycle after, so the head entry must keep its stripe across that edge.
+  // The head is held (no grant registered on the coming edge) in the cycle
+  // after this port completed a stripe, when that edge removes the head or
+  // places this port's new stripe ahead of it. The head is the stripe in the
+  // head entry before the edge. With the head held, its entry is free on the
+  // edge and the head may move back. When no stripe of this port completed,
+  // a head that the other port's stripe removes may be granted on this very
+  // edge, so its entry then stays empty for one cycle with the old stripe in
+  // place, and a commit in that cycle writes the old stripe instead of a
+  // younger one.
+  assign head_held = complete & entry_valid[0] & (cancel[0] | ahead_of_head);
   assign hold_head = entry_valid[0] & cancel[0] & ~commit & ~complete;
 
   always_comb begin
@@ -273,13 +279,17 @@ module sbuf_write_port #(
 
   // Ages fall from the head to the tail. A new stripe that took over an age
   // goes ahead of every survivor younger than that age, the head included, and
-  // those survivors move one entry back. The head can move, because no grant
-  // of this port is registered on an edge on which a stripe enters its queue.
+  // those survivors move one entry back. The head can move, because it is
+  // held on an edge that places a stripe ahead of it.
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       behind[j] = survive[j] & incoming & (|(own_match & own_younger[j]) | |(other_match & other_younger[j]));
     end
   end
+
+  // The new stripe goes ahead of the head, whether or not the head is
+  // written or removed on the edge.
+  assign ahead_of_head = incoming & (|(own_match & own_younger[0]) | |(other_match & other_younger[0]));
 
   // target entry of each survivor and of the new stripe
   always_comb begin

@@ -1311,7 +1311,8 @@ module lhotse_sbuf_tb;
   // Both heads due on one edge with equal ages, after a commit of port
   // last_port and gap idle cycles. The other port wins and is written on
   // T + L + 2. A stripe of cell addr2 enters the last port's queue on the next
-  // edge, so the last port's head is held there and written two edges later.
+  // edge; it neither removes the head nor goes ahead of it, so the last port's
+  // head is granted on that edge and written one edge after the winner.
   task automatic timed_tie_plain(int last_port, int addr_last, int addr0, int addr1, int addr2, int gap, int limit);
     cell_t  old_data [3];
     cell_t  new_data [3];
@@ -1337,47 +1338,47 @@ module lhotse_sbuf_tb;
     place_cell(last_port, 8'(addr2), new_data[2], done + limit - 2);
     placed(last_port, done + limit + 1);
     expect_commit(addr[winner], done + limit + 2, done + limit + 2, old_data[winner], new_data[winner]);
-    expect_commit(addr[last_port], done + limit + 4, done + limit + 4, old_data[last_port], new_data[last_port]);
+    expect_commit(addr[last_port], done + limit + 3, done + limit + 3, old_data[last_port], new_data[last_port]);
     expect_commit(addr2, done + 2 * limit + 3, done + 2 * limit + 3, old_data[2], new_data[2]);
     close_checks();
   endtask
 
   // Both heads due in one cycle with different ages, after a commit of port
   // p. Port p's stripe of addr_old is due one edge before port q's of addr0,
-  // but port p's head is held on that edge by its stripe of addr1. The older
-  // head is then written first, although alternation alone would take port q.
-  // Port q's head is held on the next edge by its stripe of addr2, so it is
-  // written two edges later.
-  task automatic timed_older(int p, int addr_last, int addr_old, int addr0, int addr1, int addr2, int limit);
-    cell_t  old_data [4];
-    cell_t  new_data [4];
-    int     addr [4];
+  // but port p's rewrite of addr_old completes on the edge before and removes
+  // it, so port p's head is held on that edge. The rewrite takes over the age
+  // at the head and is older than port q's head on the next edge, so it is
+  // written first, although alternation alone would take port q. Port q's
+  // rewrite of addr0 then holds port q's head for one edge, takes over its
+  // age and is written two edges after port p's.
+  task automatic timed_older(int p, int addr_last, int addr_old, int addr0, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    int     addr [2];
     int     q;
     longint first;
     longint done;
     q = 1 - p;
-    addr = '{addr_old, addr0, addr1, addr2};
+    addr = '{addr_old, addr0};
     timed_lone(p, addr_last, limit);
-    watch(addr_old, addr0, addr1, addr2);
+    watch(addr_old, addr0, addr_old, addr0);
     cycles(8);
     first = edge_count + 3;
     done = first + 3;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       old_data[k] = settled_data(addr[k]);
       new_data[k] = random_data::stripe();
     end
-    place_cell(p, 8'(addr_old), new_data[0], first);
-    place_cell(q, 8'(addr0), new_data[1], first + 1);
+    place_cell(p, 8'(addr_old), random_data::stripe(), first);
+    place_cell(q, 8'(addr0), random_data::stripe(), first + 1);
     placed(p, done);
     placed(q, done + 1);
-    place_cell(p, 8'(addr1), new_data[2], done + limit - 3);
-    place_cell(q, 8'(addr2), new_data[3], done + limit - 1);
+    place_cell(p, 8'(addr_old), new_data[0], done + limit - 3);
+    place_cell(q, 8'(addr0), new_data[1], done + limit - 1);
     placed(p, done + limit);
     placed(q, done + limit + 2);
     expect_commit(addr_old, done + limit + 3, done + limit + 3, old_data[0], new_data[0]);
     expect_commit(addr0, done + limit + 5, done + limit + 5, old_data[1], new_data[1]);
-    expect_commit(addr1, done + 2 * limit + 2, done + 2 * limit + 2, old_data[2], new_data[2]);
-    expect_commit(addr2, done + 2 * limit + 4, done + 2 * limit + 4, old_data[3], new_data[3]);
     close_checks();
   endtask
 
@@ -2273,8 +2274,8 @@ module lhotse_sbuf_tb;
     wait_config();
     cycles(4);
     for (int p = 0; p < 2; p++) begin
-      timed_older(p, addr, addr + 1, addr + 2, addr + 3, addr + 4, 20);
-      addr += 5;
+      timed_older(p, addr, addr + 1, addr + 2, 20);
+      addr += 3;
     end
 
     // a new stripe is due on entry at a limit of 1
