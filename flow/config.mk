@@ -207,6 +207,11 @@ export ECO_HOLD_MAX_ITERATIONS = 500
 # above ECO_SETUP_TARGET (ps). The buffer repair that follows, if anything is
 # left, has ECO_SLEW_MARGIN (%) on slew and capacitance.
 export ECO_HOLD_TARGET         = 3
+# Paths from the input ports are swapped to a hold target of their own. Their
+# port budget is set from the register nearest the mean clock arrival, which
+# sign-off picks on its own extraction: on run t3r two paths from wr0_data
+# read at least +3.4 ps in this stage's estimate and -2.5 ps in sign-off.
+export ECO_INPUT_HOLD_TARGET   = 12
 export ECO_SETUP_TARGET        = 5
 export ECO_SLEW_MARGIN         = 5
 export ECO_MAX_BUFFER_PERCENT  = 1

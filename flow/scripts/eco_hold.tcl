@@ -97,7 +97,14 @@ proc eco_write { } {
 # -----------------------------------------------------------------------------
 eco_misses
 source [file join [file dirname [info script]] eco_vt.tcl]
-eco_vt::run $::env(ECO_HOLD_TARGET) $::env(ECO_SETUP_TARGET) 2
+# Data and configuration inputs, with the input hold target (config.mk)
+set eco_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { ![regexp {^(scan_en|rst_n)} [get_full_name $port]] } {
+    lappend eco_inputs $port
+  }
+}
+eco_vt::run $::env(ECO_HOLD_TARGET) $::env(ECO_SETUP_TARGET) 2 $eco_inputs $::env(ECO_INPUT_HOLD_TARGET)
 eco_step "threshold swaps"
 eco_report "After threshold swaps"
 if { [eco_misses] == 0 } {

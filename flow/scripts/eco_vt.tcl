@@ -24,7 +24,12 @@
 # Registers, clock-tree cells and clock gates are never swapped. Every swap is
 # tried, timed and kept or undone on its own.
 #
-# eco_vt::run hold_target_ps setup_target_ps passes
+# Paths from the input ports get a hold target of their own (input_target):
+# their budget is set from the register nearest the mean clock arrival, which
+# sign-off picks on its own extraction, so their slack there differs from the
+# flow's by more than on paths between registers.
+#
+# eco_vt::run hold_target_ps setup_target_ps passes ?input_ports input_target_ps?
 
 namespace eval eco_vt {
   variable flavours {R L SL}
@@ -153,9 +158,13 @@ proc eco_vt::path_cells { end delay } {
 
 # Endpoints (register or macro pins) whose slack of a delay kind is below
 # a value
-proc eco_vt::endpoints_below { delay value } {
+proc eco_vt::endpoints_below { delay value { from {} } } {
   set ends {}
-  foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 100000 \
+  set start {}
+  if { [llength $from] > 0 } {
+    set start [list -from $from]
+  }
+  foreach path [find_timing_paths {*}$start -path_delay $delay -sort_by_slack -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max $value] {
     set pin [get_property $path endpoint]
     if { [llength [get_cells -quiet -of_objects $pin]] == 0 } {
@@ -212,9 +221,9 @@ proc eco_vt::setup_pass { hold_target setup_target } {
 }
 
 # Hold: endpoints below the target, worst first
-proc eco_vt::hold_pass { hold_target setup_target } {
+proc eco_vt::hold_pass { hold_target setup_target { from {} } } {
   variable swaps
-  set ends [endpoints_below min $hold_target]
+  set ends [endpoints_below min $hold_target $from]
   set mended 0
   set left {}
   foreach name $ends {
@@ -256,7 +265,11 @@ proc eco_vt::hold_pass { hold_target setup_target } {
       lappend left [format "%s %.1f" $name $slack]
     }
   }
-  utl::info FLW 807 "Threshold swaps for hold: [llength $ends] endpoints below $hold_target ps, $mended mended, [llength $left] left"
+  set label ""
+  if { [llength $from] > 0 } {
+    set label " from [llength $from] input ports"
+  }
+  utl::info FLW 807 "Threshold swaps for hold$label: [llength $ends] endpoints below $hold_target ps, $mended mended, [llength $left] left"
   foreach line [lrange $left 0 19] {
     utl::info FLW 808 "  left below the hold target: $line"
   }
@@ -322,7 +335,7 @@ proc eco_vt::slew_pass { hold_target } {
   return [llength $left]
 }
 
-proc eco_vt::run { hold_target setup_target passes } {
+proc eco_vt::run { hold_target setup_target passes { inputs {} } { input_target 0 } } {
   variable swaps
   set swaps {}
   for { set pass 1 } { $pass <= $passes } { incr pass } {
@@ -330,6 +343,9 @@ proc eco_vt::run { hold_target setup_target passes } {
     slew_pass $hold_target
     setup_pass $hold_target $setup_target
     hold_pass $hold_target $setup_target
+    if { [llength $inputs] > 0 } {
+      hold_pass $input_target $setup_target $inputs
+    }
     if { [llength $swaps] == $before } {
       break
     }
