@@ -34,7 +34,8 @@ type
   end;
 
   -- A completed stripe waits one edge in the stage before it enters the queue.
-  -- Its cell is not looked at before then, so it is chosen on entry.
+  -- Its cell is chosen as an input of the edge on which it enters, which the
+  -- grant decision of that edge sees (held heads).
   write_port_t : record
     count  : 0..BEATS-1;
     staged : boolean;
@@ -82,11 +83,31 @@ begin
   return n;
 end;
 
--- No head is granted on an edge on which a stripe enters its queue.
-function grantable(p : wport_t) : boolean;
+-- The stripes that enter on the coming edge are those staged, of cells c0
+-- and c1; port 0's is dropped when both are of one cell. A head is held (not
+-- granted) when its port has a staged stripe and that edge removes the head
+-- or places the port's new stripe ahead of it, with an age taken over from
+-- an older stripe of the other queue.
+function held(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
+var mine : cell_t;
+    theirs : cell_t;
+    enters : boolean;
+begin
+  if !wport[p].staged | !wport[p].queue[0].valid then return false; endif;
+  if p = 0 then mine := c0; theirs := c1; else mine := c1; theirs := c0; endif;
+  if mine = wport[p].queue[0].cell then return true; endif;
+  if wport[1-p].staged & theirs = wport[p].queue[0].cell then return true; endif;
+  enters := !(p = 0 & wport[1].staged & c0 = c1);
+  return enters & (exists s : slot_t do
+           wport[1-p].queue[s].valid & !wport[1-p].queue[s].inflight
+           & wport[1-p].queue[s].cell = mine
+           & wport[1-p].queue[s].age > wport[p].queue[0].age endexists);
+end;
+
+function grantable(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
 begin
   return wport[p].queue[0].valid & !wport[p].queue[0].inflight
-         & !wport[p].staged;
+         & !held(p, c0, c1);
 end;
 
 -- Of two qualifying heads the older goes first, equal ages alternate.
@@ -97,9 +118,9 @@ begin
   return 1 - last;
 end;
 
-function due(p : wport_t) : boolean;
+function due(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
 begin
-  return grantable(p)
+  return grantable(p, c0, c1)
          & (wport[p].queue[0].age >= DEFER | occupancy(p) = DEPTH);
 end;
 
@@ -254,23 +275,23 @@ end;
 
 -- Decision of one cycle, from the state after the previous edge
 procedure schedule(var commit_next : grant_t; var reads : boolean;
-                   var served : array [rport_t] of boolean);
+                   var served : array [rport_t] of boolean; c0 : cell_t; c1 : cell_t);
 begin
   commit_next.valid := false;
   undefine commit_next.port;
   reads := false;
   for q : rport_t do served[q] := false; endfor;
 
-  if due(0) | due(1) then
+  if due(0, c0, c1) | due(1, c0, c1) then
     commit_next.valid := true;
-    if due(0) & due(1) then commit_next.port := first_port();
-    elsif due(0) then commit_next.port := 0;
+    if due(0, c0, c1) & due(1, c0, c1) then commit_next.port := first_port();
+    elsif due(0, c0, c1) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;
-  elsif !any_waiting() & (grantable(0) | grantable(1)) then
+  elsif !any_waiting() & (grantable(0, c0, c1) | grantable(1, c0, c1)) then
     commit_next.valid := true;
-    if grantable(0) & grantable(1) then commit_next.port := first_port();
-    elsif grantable(0) then commit_next.port := 0;
+    if grantable(0, c0, c1) & grantable(1, c0, c1) then commit_next.port := first_port();
+    elsif grantable(0, c0, c1) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;
   elsif any_waiting() then
@@ -317,7 +338,7 @@ begin
   -- only where a held head may be served.
   if !busy then return true; endif;
 
-  schedule(commit_next, reads, served);
+  schedule(commit_next, reads, served, cell0, cell1);
   for q : rport_t do
     after := rport[q].held + (requested(requests, q) ? 1 : 0) - (served[q] ? 1 : 0);
     if head_digit(heads, q) != 0
@@ -357,7 +378,7 @@ begin
   cell[1] := cell1;
 
   -- schedule
-  schedule(commit_next, reads, served);
+  schedule(commit_next, reads, served, cell0, cell1);
   if reads then
     assert !commit_next.valid "commit granted with reads";
     assert (exists q : rport_t do waiting(q) & (exists o : rport_t do

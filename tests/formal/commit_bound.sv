@@ -3,15 +3,20 @@
 // =============================================================================
 // Both write ports and the scheduler, with every input free: beats of eight
 // cells on both ports, read requests waiting or not in any cycle, and any
-// deferral limit, fixed after reset. A monitor picks one completed stripe of
-// any port at any time. The stripe completes on edge T and must be written on
+// deferral limit, taken on the reset edge and, with LIMIT_CHANGES set, changed
+// to any other value on any edge before the watched stripe completes, so that
+// the queues may hold stripes aged under a higher limit. A monitor picks one
+// completed stripe of any port at any time. The stripe completes on edge T and must be written on
 // or before edge T + max(L, 1) + 2D + 2, itself or a newer stripe of its cell,
 // so a grant of its cell must be registered on an edge from T + 2 (a grant on
-// T + 1 or earlier is of an older stripe) to T + max(L, 1) + 2D + 1.
+// T + 1 or earlier is of an older stripe) to T + max(L, 1) + 2D + 1. EXTRA
+// edges added to the bound measure how far a miss goes.
 
 module commit_bound #(
   parameter int DEPTH     = 3,
-  parameter int LIMIT_MAX = 255
+  parameter int LIMIT_MAX = 255,
+  parameter bit LIMIT_CHANGES = 1'b1,
+  parameter int EXTRA = 0
 ) (
   input  logic        clk,
   input  logic [1:0]  wr_valid,
@@ -19,20 +24,24 @@ module commit_bound #(
   input  logic [5:0]  wr_addr,
   input  logic [3:0]  read_waiting,
   input  logic [7:0]  defer_limit,
+  input  logic        set_limit,
   input  logic        watch,
   input  logic        watch_port
 );
 
-  // reset in the first cycle, deferral limit taken on the reset edge
+  // reset in the first cycle, deferral limit taken on the reset edge and,
+  // with LIMIT_CHANGES, on any later edge up to the one before the watched
+  // stripe completes, so the limit is the same from edge T on
   logic       started = 1'b0;
   logic       rst;
   logic [7:0] limit;
+  logic       take_limit;
 
   assign rst = ~started;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
-    if (!started) begin
+    if (take_limit) begin
       limit <= (defer_limit > 8'(LIMIT_MAX)) ? 8'(LIMIT_MAX) : defer_limit;
     end
   end
@@ -138,7 +147,19 @@ module commit_bound #(
   logic [9:0] bound;
   logic       granted;
 
-  assign bound   = 10'((limit == 8'd0) ? 8'd1 : limit) + 10'(2 * DEPTH + 1);
+  // The limit changes only while no stripe is watched, and a stripe is
+  // watched only if the limit did not change on its completing edge T, so
+  // the limit register holds one value from edge T on.
+  logic       limit_moved = 1'b0;
+
+  assign take_limit = ~started | (LIMIT_CHANGES & set_limit & ~armed & ~(watch & complete[watch_port]));
+
+  always_ff @(posedge clk) begin
+    limit_moved <= take_limit;
+  end
+
+
+  assign bound   = 10'((limit == 8'd0) ? 8'd1 : limit) + 10'(2 * DEPTH + 1 + EXTRA);
   assign granted = (commit[0] & (head_addr[7:0] == watched)) | (commit[1] & (head_addr[15:8] == watched));
 
   always_ff @(posedge clk) begin
@@ -146,7 +167,7 @@ module commit_bound #(
       armed    <= 1'b0;
       served_w <= 1'b0;
     end else if (!armed) begin
-      if (watch & complete[watch_port]) begin
+      if (watch & complete[watch_port] & ~limit_moved) begin
         armed    <= 1'b1;
         watched     <= complete_addr[8*watch_port +: 8];
         edges    <= 10'd1;

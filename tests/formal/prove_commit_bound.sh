@@ -7,7 +7,10 @@
 # written within the bound, for any inputs and any deferral limit. With
 # BOUND_MODE=bmc it checks only the first BOUND_STEPS cycles after reset (abc
 # bmc3), which finds short counterexamples in minutes. BOUND_LIMIT_MAX caps
-# the deferral limit (default 255, every value). RTL_FOLDER
+# the deferral limit (default 255, every value). BOUND_LIMIT_CHANGES=0 keeps
+# the limit of the reset edge; by default it may change on any edge before
+# the watched stripe completes. BOUND_EXTRA adds edges to the bound, to
+# measure how far a miss goes (0 for the check itself). RTL_FOLDER
 # holds sbuf_write_port.sv and sbuf_scheduler.sv (default rtl/); ports and a
 # scheduler without the head age and hold signals are wired without them.
 set -euo pipefail
@@ -21,6 +24,8 @@ limit=${BOUND_TIMEOUT:-3600}
 mode=${BOUND_MODE:-prove}
 steps=${BOUND_STEPS:-26}
 limit_max=${BOUND_LIMIT_MAX:-255}
+limit_changes=${BOUND_LIMIT_CHANGES:-1}
+extra=${BOUND_EXTRA:-0}
 
 fail() {
   echo "prove_commit_bound: FAIL: $*" >&2
@@ -47,7 +52,7 @@ $([ "$mode" = bmc ] && printf 'mode bmc\ndepth %s' "$steps" || echo 'mode prove'
 $([ "$mode" = bmc ] && echo 'abc bmc3' || echo 'abc pdr')
 
 [script]
-read_slang --top commit_bound -G DEPTH=$depth -G LIMIT_MAX=$limit_max $defines sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
+read_slang --top commit_bound -G DEPTH=$depth -G LIMIT_MAX=$limit_max -G LIMIT_CHANGES=$limit_changes -G EXTRA=$extra $defines sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
 prep -top commit_bound
 memory_map
 opt_clean
@@ -59,7 +64,7 @@ sbuf_write_port.sv $rtl/sbuf_write_port.sv
 sbuf_scheduler.sv $rtl/sbuf_scheduler.sv
 commit_bound.sv $root/tests/formal/commit_bound.sv
 SBY
-  echo "prove_commit_bound: depth $depth ($mode, deferral limit 0 to $limit_max)"
+  echo "prove_commit_bound: depth $depth ($mode, deferral limit 0 to $limit_max, changes $limit_changes, extra edges $extra)"
   start=$(date +%s)
   (cd "$build" && timeout "$limit" sby -f "depth$depth.sby" > "depth$depth.log" 2>&1) || true
   status=$(cat "$build/depth$depth/status" 2>/dev/null || echo "no status")
