@@ -1208,6 +1208,31 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
+  // A lone stripe and the next stripe of its port, which completes on edge
+  // T + L and enters on the lone stripe's grant edge behind it: it holds
+  // nothing, so the lone stripe is still written on T + L + 2
+  task automatic timed_next(int p, int addr0, int addr1, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    longint first;
+    longint done;
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    old_data[0] = settled_data(addr0);
+    old_data[1] = settled_data(addr1);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first = edge_count + 3;
+    done = first + 3;
+    place_cell(p, 8'(addr0), new_data[0], first);
+    placed(p, done);
+    place_cell(p, 8'(addr1), new_data[1], done + limit - 3);
+    placed(p, done + limit);
+    expect_commit(addr0, done + limit + 2, done + limit + 2, old_data[0], new_data[0]);
+    expect_commit(addr1, done + 2 * limit + 2, done + 2 * limit + 2, old_data[1], new_data[1]);
+    close_checks();
+  endtask
+
   // Third stripe fills the queue on the edge after its last beat, so the head
   // is written three edges after that beat
   task automatic timed_full(int p, int addr0, int addr1, int addr2, int limit);
@@ -2289,6 +2314,12 @@ module lhotse_sbuf_tb;
     cfg_write(REG_DEFER, 16'(LIMIT));
     wait_config();
     cycles(4);
+
+    // the next stripe of the port enters on a lone stripe's grant edge
+    for (int p = 0; p < 2; p++) begin
+      timed_next(p, addr, addr + 1, LIMIT);
+      addr += 2;
+    end
 
     // stripes dropped by a reset leave no age behind
     cfg_write(REG_DEFER, 16'd200);
