@@ -1368,6 +1368,42 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
+  // Both heads due on one edge E with equal ages, after a commit of port
+  // last_port and gap idle cycles. The other port wins on E. A rewrite of the
+  // last port's cell completes on E, so the last port's head is held on
+  // E + 1, which is a read cycle, and the rewrite, with the head's age, is
+  // granted on E + 2. Had the last port won on E, its old stripe would be
+  // written on E + 1 and the rewrite, in no queue with an older stripe of its
+  // cell, would wait for its own age.
+  task automatic timed_tie_held(int last_port, int addr_last, int addr0, int addr1, int gap, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    int     addr [2];
+    int     winner;
+    longint first;
+    longint done;
+    winner = 1 - last_port;
+    addr = '{addr0, addr1};
+    timed_lone(last_port, addr_last, limit);
+    cycles(gap);
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    first = edge_count + 3;
+    done = first + 3;
+    for (int k = 0; k < 2; k++) begin
+      old_data[k] = settled_data(addr[k]);
+      new_data[k] = random_data::stripe();
+    end
+    place_cell(winner, 8'(addr[winner]), new_data[winner], first);
+    place_cell(last_port, 8'(addr[last_port]), random_data::stripe(), first);
+    placed(winner, done);
+    place_cell(last_port, 8'(addr[last_port]), new_data[last_port], done + limit - 2);
+    placed(last_port, done + limit + 1);
+    expect_commit(addr[winner], done + limit + 2, done + limit + 2, old_data[winner], new_data[winner]);
+    expect_commit(addr[last_port], done + limit + 4, done + limit + 4, old_data[last_port], new_data[last_port]);
+    close_checks();
+  endtask
+
   // Both heads due in one cycle with different ages, after a commit of port
   // p. Port p's stripe of addr_old is due one edge before port q's of addr0,
   // but port p's rewrite of addr_old completes on the edge before and removes
@@ -2293,6 +2329,9 @@ module lhotse_sbuf_tb;
       timed_tie_plain(n % 2, addr, addr + 1, addr + 2, addr + 3, n / 2, LIMIT);
       addr += 4;
     end
+    // cells settled by the cases above are written again
+    for (int n = 0; n < 4; n++)
+      timed_tie_held(n % 2, 3 * n, 3 * n + 1, 3 * n + 2, n / 2, LIMIT);
 
     // the older of two due heads first, at a limit whose bit 5 is clear
     cfg_write(REG_DEFER, 16'd20);
