@@ -151,8 +151,18 @@ A stripe becomes due on edge T + max(L, 1), or earlier when its queue is full.
 While a read request waits on some read port in every cycle, a commit is
 granted only for a due stripe. At depths 2 and 3, a lone stripe that completes
 on edge T in such traffic, with no other stripe due, is therefore written
-exactly on edge T + max(L, 1) + 2, and reads whose bank access comes earlier
-return the old contents. At depth 1 such a stripe is written on edge T + 3.
+exactly on edge T + max(L, 1) + 2, also when the next stripe of its port
+completes on edge T + max(L, 1) and enters its queue behind it, and reads whose
+bank access comes earlier return the old contents. At depth 1 such a stripe is
+written on edge T + 3.
+
+L is the limit in effect from edge T on; a new ``WR_DEFER`` takes effect as
+Section 6.3 gives. At depth 3, when ``WR_DEFER`` is lowered while both queues
+hold stripes, a stripe that completes soon after the change can be committed
+after edge T + max(L, 1) + 2D + 2, when cells of stripes queued ahead of it are
+rewritten in the meantime: one edge after it in the case that the check of the
+bound found (specification, Section 5). Depths 1 and 2 meet the bound across
+changes of ``WR_DEFER`` in every case that was checked.
 
 A read returns the data of the last stripe for its cell committed before its
 bank access. When a stripe completes, every older stripe for the same cell that

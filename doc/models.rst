@@ -94,7 +94,8 @@ The model contains the schedule stage (E1) and the bank access stage (E2), the
 write ports with four-beat assembly, a one-edge stage between the completing
 beat and the queue, and a queue with age, due and in-flight flags, the
 choice between the ports (the older head first, alternation between heads of
-equal age, no head granted on an edge on which a stripe enters its queue),
+equal age, and no grant of a head that is held because its port's staged
+stripe enters on the coming edge and removes it or goes ahead of it),
 the read request buffers with the
 registered ready of the interface document (Section 5.2), the round-robin
 pointer, the step-1 bank grants with merges, and the one rebuild with its
@@ -104,8 +105,9 @@ the cell of every bank in each cycle.
 
 Only the head request of each read port is kept. The entries behind it are
 never read by the scheduler, so the head's cell and word are chosen when it
-reaches the head. In the same way, the cell of a staged stripe is chosen when
-it enters its queue. Inputs that change nothing are held at zero, so that each
+reaches the head. In the same way, the cell of a staged stripe is chosen as an
+input of the edge on which it enters its queue, which the grant decision of
+that edge sees. Inputs that change nothing are held at zero, so that each
 successor is reached by one choice only.
 
 The sizes are given in the next table.
@@ -155,14 +157,19 @@ proved. Weights other than 1 and configuration writes are not modelled. A
 stripe always enters at age 1, so the takeover of a removed stripe's age and
 the order of a queue by age are not modelled either. The requeue run of the
 testbench checks them at depths 1 to 3, and the check of Section 7 covers them
-on the RTL.
+on the RTL. The model marks a granted head in flight on the edge of its grant,
+before the staged stripes enter, so a stripe that enters on that edge never
+moves it: the reason for held heads, a grant that takes the head's words in the
+cycle after its edge, lies outside the model, and a copy that never holds a
+head passes (Section 4). The testbench's data checks cover it: with
+``head_held`` tied to 0 the runs ``requeue``, ``commit`` and ``ordering`` fail.
 
 4. Results
 ==========
 
-The depth-1 rows below come from one run of ``make model`` with four threads,
-with the pipeline model's choice between the ports of Section 3.1, beside a
-layout run and two proofs (about 14 cores busy). The depth-2 row comes from one
+The depth-1 rows below come from one run of ``make model`` with four threads
+on commit 687f0c3's models (the held heads of Section 3.1), beside a layout
+run, a testbench run and four proofs. The depth-2 row comes from one
 run of the pipeline model of an earlier revision, which alternated between the
 ports and had no hold on the entry edge, with ``DEPTH`` set to 2 and three
 threads, outside the script; it was not run again. The depth-1 run reaches the
@@ -173,8 +180,8 @@ same number of states as that revision's.
    ===================  =====  ==========  ============  ==========  ========
    Model                D      States      Rules fired   Run time    Result
    ===================  =====  ==========  ============  ==========  ========
-   sbuf_messages        2      1,807,904   15,516,204    57 s        Pass
-   sbuf_pipeline        1      293,476     31,297,440    226 s       Pass
+   sbuf_messages        2      1,807,904   15,516,204    59 s        Pass
+   sbuf_pipeline        1      293,476     31,297,440    202 s       Pass
    sbuf_pipeline        2      293,476     31,297,440    346 s       Pass
    ===================  =====  ==========  ============  ==========  ========
 
@@ -187,9 +194,10 @@ model at these sizes, and the room check of Section 3.2 fails only in the
 wrong variant below, in which a full queue is not due and the limit is L + 2.
 The script runs depth 1.
 
-Each check in the next table was shown to fail on a deliberately wrong copy of
-its model, made outside the repository. The runs used four threads unless
-noted.
+Each check in the next table but the last row was shown to fail on a
+deliberately wrong copy of its model, made outside the repository. The last
+row is a wrong copy that the model does not catch. The runs used four threads
+unless noted.
 
 .. table:: Wrong variants
 
@@ -201,6 +209,8 @@ noted.
                                                                    (one thread, 1,009 s)
    sbuf_pipeline   Stage removed, a stripe enters on its last      "stripe committed before T + 3", 4,244 states
                    beat
+   sbuf_pipeline   No head ever held                               No failure: passes with 293,476 states (275 s,
+                                                                   three threads); see Section 3.3
    ==============  ==============================================  ====================================================
 
 With four threads the full-queue copy stopped first on a commit age outside its
@@ -264,13 +274,18 @@ at depth D) and the scheduler (``sbuf_scheduler``) as they are in the RTL, and
 ``tests/formal/prove_commit_bound.sh`` checks it with sby at depths 1 to 3.
 Every input is free in every cycle: the beats of both ports (valid, first beat
 and one of eight cells), whether a read request waits on each read port, and
-the deferral limit, which the monitor takes on the reset edge and which then
-stays fixed (any value from 0 to 255, or up to ``BOUND_LIMIT_MAX``). Eight
+the deferral limit (any value from 0 to 255, or up to ``BOUND_LIMIT_MAX``).
+The harness takes the limit on the reset edge and, unless
+``BOUND_LIMIT_CHANGES=0``, on any later edge on which a free input asks for
+it while no stripe is watched, so the queues may hold stripes aged under a
+higher limit when the limit falls. Eight
 cells are enough to fill both queues at depth 3 and both assembly registers
 with different cells. The words are held at zero.
 
 A monitor picks one completed stripe, of either port and at any time after the
-reset, with a free input. The stripe completes on edge T, and the check fails
+reset, with a free input, provided the limit did not change on edge T, the
+edge on which the stripe completes; the limit then keeps one value from edge T
+on, and L is that value. The check fails
 when no grant of its cell is registered on any edge from T + 2 to
 T + max(L, 1) + 2D + 1, so that neither it nor a newer stripe of its cell is
 written by edge T + max(L, 1) + 2D + 2 (interface Section 4.3). A grant on edge
@@ -280,13 +295,14 @@ no room in its queue would never be written, so the check also covers room.
 ``abc pdr`` proves the check for every input sequence (``mode prove``).
 ``BOUND_MODE=bmc`` runs ``abc bmc3`` over the first ``BOUND_STEPS`` cycles after
 the reset (26 by default) instead, which finds short counterexamples in
-minutes but proves nothing beyond them.
+minutes but proves nothing beyond them. ``BOUND_EXTRA`` adds edges to the
+bound, to measure how far a miss goes.
 
 7.2 Left out
 ------------
 
-Resets after the first, changes of the deferral limit after the reset, the
-read side beyond whether a request waits (read grants, merges and rebuilds
+Resets after the first, changes of the deferral limit on or after the watched
+stripe's edge T, the read side beyond whether a request waits (read grants, merges and rebuilds
 take no part in the choice between a commit and reads), the data paths and
 more than eight cells.
 
@@ -298,25 +314,26 @@ one thread each, beside other runs. A bmc row covers every input sequence of
 the given number of cycles from the reset and no longer one; an undecided
 proof is no pass.
 
-.. table:: Commit bound check on the write port and scheduler of commit 45a61ea (as on main)
+.. table:: Commit bound check on the write port and scheduler of commit 687f0c3 (as on main)
 
-   =====  ====  ========  ==========  ===============  ===================================
-   D      Mode  Cycles    Limits      Run time         Result
-   =====  ====  ========  ==========  ===============  ===================================
-   1      pdr   all       0 to 255    4 s              Pass (proven)
-   2      bmc   26        0 to 255    52 s             Pass
-   3      bmc   26        0 to 255    147 s            Pass
-   2      bmc   30        0 to 255    727 s            Pass
-   3      bmc   30        0 to 255    over 40 min      Not finished (27 cycles done)
-   2      bmc   32        0 to 7      22 s             Pass
-   3      bmc   32        0 to 7      132 s            Pass
-   2      bmc   48        0 to 7      44 s             Pass
-   3      bmc   48        0 to 7      1,677 s          Pass
-   2      pdr   all       0 to 7      over 3 h         Undecided (frame 22), stopped
-   3      pdr   all       0 to 7      over 3 h         Undecided (frame 16), stopped
-   2      pdr   all       0 to 255    75 min, 45 min   Undecided, stopped (two runs)
-   3      pdr   all       0 to 255    75 min           Undecided, stopped
-   =====  ====  ========  ==========  ===============  ===================================
+   =====  ====  ========  ==========  =======  ===============  ===================================
+   D      Mode  Cycles    Limits      Changes  Run time         Result
+   =====  ====  ========  ==========  =======  ===============  ===================================
+   1      pdr   all       0 to 255    yes      5 s              Pass (proven)
+   2      bmc   26        0 to 255    no       49 s             Pass
+   3      bmc   26        0 to 255    no       125 s            Pass
+   2      bmc   48        0 to 7      no       68 s             Pass
+   3      bmc   32        0 to 7      no       180 s            Pass
+   2      bmc   30        0 to 255    yes      629 s            Pass
+   2      bmc   40        0 to 7      yes      716 s            Pass
+   3      bmc   34        0 to 15     yes      24 s             Fail at cycle 24 (Section 7.4)
+   =====  ====  ========  ==========  =======  ===============  ===================================
+
+The unbounded proofs at depths 2 and 3 were not run on this commit. On commit
+45a61ea, the previous held-head rule, ``abc pdr`` ran for over three hours at
+each of these depths for limits 0 to 7, and for 45 to 75 minutes for every
+limit, without a verdict, and ``abc bmc3`` passed 48 cycles at depths 2 and 3
+for limits 0 to 7 with the limit from the reset.
 
 7.4 Counterexamples
 -------------------
@@ -341,3 +358,24 @@ the repository held or tried.
   depth 2 after 16 cycles, at a limit of 4. Each completion of the cell on
   either port moved the age and held the head for an edge, so the held
   edges outnumbered the grants.
+* Commit 14d859c (a head held in the cycle after every completion of its
+  port), with the limit changing: ``abc bmc3`` fails at depth 3 after 23
+  cycles (limits 0 to 15, 20 s). The bench case ``timed_rate`` shows the same
+  cause at a fixed phase: one commit every two edges while both ports stream.
+* Commit 687f0c3 (as on main), with the limit changing: ``abc bmc3`` fails at
+  depth 3 after 24 cycles (24 s). The limit falls from above 8 to 0 on
+  edge 14; the watched stripe, port 1's of cell 6, completes on edge 15 with
+  five older stripes in the two queues, all due at once. Their grants are
+  registered on edges 16, 17, 18, 20 and 22, and edges 19, 21 and 23 carry no
+  grant: on 19 port 0's head is held by its port's rewrite of that cell
+  (port 1's head in flight), on 21 port 1's head is held by a stripe that
+  took an older age from port 0's queue (port 0's head in flight), and on 23
+  port 0's rewrite of cell 6, which took over the watched stripe's age, has
+  not yet entered its queue. Its grant on edge 24 is one edge after the
+  bound. Each rewrite of a cell ahead costs an edge, and with a constant
+  limit the stripes ahead would have been due, and granted, earlier.
+* A variant, never committed, that also let a head be granted on the edge on
+  which its port's rewrite of the same cell replaces it, writing the rewrite:
+  ``abc bmc3`` fails at depth 3 after 19 cycles, because the monitor does not
+  count a grant on edge T + 1, which that variant uses to write the watched
+  stripe itself. The check as written cannot judge such a variant.

@@ -163,8 +163,10 @@ that writes it, and the scheduler does not grant it again. At most one commit
 is in flight at a time, because one port's SRAM write falls on the same edge
 that registers the next grant.
 
-A head stripe is not granted on an edge on which a stripe enters its queue
-(Section 5), and a head that may be granted in a cycle is called open.
+A head stripe is held, and not granted, on the edge after one on which its
+port completed a stripe, when that edge removes the head or places the new
+stripe ahead of it (Section 5). A head that may be granted in a cycle is
+called open.
 
 * When any open head stripe is due, a commit is granted. When both are due,
   the older head, by the registered ages of Section 5, wins, and between heads
@@ -226,13 +228,12 @@ document (Section 4.1).
 When a stripe enters its queue, every older stripe for the same cell that waits
 in either queue, and is not in flight, is removed on the same edge. When both
 ports complete a stripe for one cell on one edge, both would enter on the same
-edge, so port 0's stripe is removed and port 1's enters its queue. No head is
-granted on an edge on which a stripe enters its own queue (Section 4.1). A head
-of the other queue whose grant is registered on the edge on which a newer
-stripe for its cell enters is in flight, so it is still written, one edge
-before the newer stripe can be. A queue therefore holds at most one stripe for
-a cell that is not in flight, and the last completed stripe for a cell is the
-one that remains.
+edge, so port 0's stripe is removed and port 1's enters its queue. A head of
+the other queue whose grant is registered on the edge on which a newer stripe
+for its cell enters is in flight, so it is still written, one edge before the
+newer stripe can be. A queue therefore holds at most one stripe for a cell
+that is not in flight, and the last completed stripe for a cell is the one
+that remains.
 
 The age of a new stripe is 1 on the edge on which it enters, so it counts the
 edges since the stripe completed. A stripe that removes an older one takes over
@@ -246,61 +247,67 @@ committed.
 Each queue is kept in order of age from the head to the tail, oldest first. A
 new stripe is placed behind every stripe of its queue whose age is at least the
 age that it carries, and ahead of the younger ones, the head included, which
-move one entry back. The head may move, because no grant of it is registered on
-an edge on which a stripe enters its queue. A stripe that starts at age 1
-therefore goes to the tail, and a stripe that took over an age, from either
-queue, never waits for a younger stripe of its queue. The head is the oldest
-stripe of its queue, so a port's head is due when any of its stripes is due,
-and of two due heads the scheduler grants the older one first.
+move one entry back. A stripe that starts at age 1 therefore goes to the tail,
+and a stripe that took over an age, from either queue, never waits for a
+younger stripe of its queue. The head is the oldest stripe of its queue, so a
+port's head is due when any of its stripes is due, and of two due heads the
+scheduler grants the older one first.
 
-A write port learns that its head was granted only one cycle after the grant
-is registered. When the other port's entering stripe removes the head of a
-queue into which no stripe enters on that edge, the head's entry therefore
-stays empty for one cycle, with the removed stripe's words still in it, so
-that a grant registered on that same edge writes the removed stripe and not a
-younger one. The stripes behind move up one edge later.
+A grant registers the head's address on its edge and takes the head's words in
+the cycle after, so the head's entry must keep its stripe across the edge of
+the grant. In the cycle after a port completed a stripe, its head is therefore
+held, and not granted on the coming edge, when that edge removes the head (the
+port's own stripe or the other port's is of the head's cell) or places the
+port's new stripe ahead of it (the new stripe took over an older age from the
+other queue). On such an edge the head's entry is free, and the head may move
+back. A stripe that enters behind the head holds nothing, so the head may be
+granted on the edge on which it enters. When the other port's entering stripe
+removes the head of a queue whose port completed no stripe on the edge before,
+the head was not held and may be granted on that same edge, since the port
+learns of a grant only one cycle after it is registered. The head's entry then
+stays empty for one cycle, with the removed stripe's words still in it, so that
+such a grant writes the removed stripe and not a younger one. The stripes
+behind move up one edge later. The head is the stripe in the head entry before
+the edge, so a stripe behind a head that is written on that edge, or one that
+moves up into an empty head entry, leaves no empty entry when it is removed.
 
 A stripe that completes on edge T is committed on or after edge T + 3 and on or
 before edge T + max(L, 1) + 2D + 2, with D the queue depth. A stripe that
 removes it and takes over its age is committed by the same edge. The age
 becomes due on edge T + max(L, 1) at the latest, since the stripe is in its
 queue from edge T + 1. From then on the stripes ahead of the one that holds the
-age are at least as old, so they are due and the port's head is due. A younger
-head of the other port is granted before it only on an edge on which this
-port's head cannot be: in the cycle after its own grant, while it is in
-flight, in the cycle in which its entry is held empty, or on an edge on which
-a stripe enters its queue, which happens at most once in four edges, since a
-port completes at most one stripe in four cycles.
-When a newer stripe of the cell completes on the other port, the age moves to
-the other queue, where the stripe is again placed behind older stripes only.
-These steps alone do not give the bound, since an age can move many times and
-stripes that take over older ages from the other queue's grants can go ahead
-of it. The bound is therefore checked on the design itself by
-``tests/formal/prove_commit_bound.sh`` (the models document, Section 7). The
-testbench run ``requeue`` checks it at depths 1 to 3, and the run ``commit``
-checks the edges of the rules above at depth 3.
+age are at least as old, so at a limit that has not changed they are due and
+the port's head is due. A younger head of the other port is granted before it
+only on an edge on which this port's head cannot be: in the cycle after its own
+grant, while it is in flight, in the cycle in which its entry is held empty, or
+on an edge on which it is held, which follows a completion of its port and so
+happens at most once in four edges. When a newer stripe of the cell completes
+on the other port, the age moves to the other queue, where the stripe is again
+placed behind older stripes only. These steps alone do not give the bound,
+since an age can move many times and stripes that take over older ages from
+the other queue's grants can go ahead of it. The bound is therefore checked on
+the design itself by ``tests/formal/prove_commit_bound.sh`` (the models
+document, Section 7), with the limit held from the reset and with the limit
+changed on any edge before the watched stripe completes. When the limit is
+lowered while both queues hold stripes aged under the higher limit, those
+stripes are all due at once, and at depth 3 the check finds a stripe committed
+after the bound (models document, Section 7.3). The testbench run ``requeue``
+checks the bound at depths 1 to 3, with the limit lowered while both ports
+stream into full queues among its cases, and the run ``commit`` checks the
+edges of the rules above at depth 3.
 
 ``wr{p}_ready`` is low only at a reset, because a queue always has room when a
 stripe enters it. No stripe enters on an edge after which its port holds three
 words of a cell, so a queue that is full after such an edge t was full before
 it, with a head that was not in flight, since an in-flight head leaves on edge
-t. No stripe enters that queue on edge t or t + 1, so its head is open on both.
-A full queue makes its head due, so the head is granted on edge t, or on edge
-t + 1 when the other port's head is granted on edge t. The head then leaves on
-edge t + 1 or t + 2, and the next stripe of the port completes on edge t + 1 at
-the earliest and enters on edge t + 2. Streaming writes therefore never stall
-at any depth from 1 to 3; a stripe that found no room would never be written,
-and the proof of the bound covers that too.
-
-``wr{p}_ready`` is low only at a reset, because a queue always has room when a
-stripe enters it. No stripe enters on an edge after which its port holds three
-words of a cell, so a queue that is full after such an edge t was full before
-it, with a head that was not in flight, since an in-flight head leaves on edge
-t. A full queue makes its head due, so the head is granted on edge t, or on
-edge t + 1 when the other port wins the alternation on edge t. The head then
-leaves on edge t + 1 or t + 2, and the next stripe of the port completes on
-edge t + 1 at the earliest and enters on edge t + 2. Streaming writes therefore
-never stall at any depth from 1 to 3.
+t. Its port completes no stripe on edge t - 1 or t, so its head is not held on
+edge t or t + 1. A full queue makes its head due, so the head is granted on
+edge t, or on edge t + 1 when the other port's head is granted on edge t and is
+then in flight. The head then leaves on edge t + 1 or t + 2, and the next
+stripe of the port completes on edge t + 1 at the earliest and enters on edge
+t + 2. Streaming writes therefore never stall at any depth from 1 to 3; a
+stripe that found no room would never be written, and the check of the bound
+covers that too.
 
 6. Read ports
 =============
@@ -390,8 +397,8 @@ longest behind reads. The write port's stripe stage (Section 5) added a fourth
 assembly word, and the build of run P4 synthesizes 42,366 cells with 7,127
 flip-flops. The age order of the stripe queue and the third reset register
 bring run F10 to 44,865 cells with 7,128 flip-flops, and the order from the
-head, the held heads and the registered age compares of Section 5 bring run F12
-to 47,218 cells with the same flip-flops. The estimate of 50,000 cells is not reached without
+head, the held heads and the registered age compares of Section 5 bring run F13
+to 47,157 cells with the same flip-flops. The estimate of 50,000 cells is not reached without
 padding, and no logic is added to reach it. Timing repair, the clock tree and
 scan add cells after synthesis. The cell area excludes the six SRAMs (8,427 um2
 together).
