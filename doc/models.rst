@@ -327,9 +327,14 @@ proof is no pass.
    2      bmc   30        0 to 255    yes      629 s            Pass
    2      bmc   40        0 to 7      yes      716 s            Pass
    3      bmc   34        0 to 15     yes      24 s             Fail at cycle 24 (Section 7.4)
+   3      bmc   28        0 to 15     yes      90 min           One extra edge: no miss (cycle 29
+                                                                not finished, stopped)
    =====  ====  ========  ==========  =======  ===============  ===================================
 
-The unbounded proofs at depths 2 and 3 were not run on this commit. On commit
+The last row adds one edge to the bound (``BOUND_EXTRA=1``): within 28 cycles
+of the reset no stripe is committed more than one edge after the bound at
+depth 3 with the limit changing. The unbounded proofs at depths 2 and 3 were
+not run on this commit. On commit
 45a61ea, the previous held-head rule, ``abc pdr`` ran for over three hours at
 each of these depths for limits 0 to 7, and for 45 to 75 minutes for every
 limit, without a verdict, and ``abc bmc3`` passed 48 cycles at depths 2 and 3
