@@ -88,6 +88,7 @@ followed.
    t3     F12's placement, 64 per gate    clock tree   +5.1      0          +12.1     n/a       n/a   n/a     n/a         release_build.rst
    t3r    t3 routed, sign-off             final        +3.8      0          -2.5      n/a       0     n/a     n/a         release_build.rst
    F12s   F12, swaps only, sign-off       final        pass      0          -5.0      n/a       0     n/a     7,375       release_build.rst
+   F13    commit 9aa53d8, sign-off        final        +4.6      0          +4.4      n/a       0     51,431  7,245       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
