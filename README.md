@@ -11,8 +11,8 @@ cycles. The switch places 64 copies in two abutted columns.
 
 ![Routed macro, cells coloured by unit](runs/layout_final.png)
 
-The picture shows the routed macro of run F10 (one `make signoff` of commit
-3cd213b): write ports and encoder on the west, configuration in brown, the
+The picture shows the routed macro of run F13 (one `make signoff` of commit
+9aa53d8, release 1.4): write ports and encoder on the west, configuration in brown, the
 rebuild array along the north band and in the channels, bank registers at the
 channels, the scheduler and the read ports on the east. The six SRAMs
 (hatched) stand flush south as three facing pairs. The reserved M7 stripes are
@@ -20,83 +20,78 @@ hatched grey and the signal pins red. It is made by
 `make picture PICTURE_STAGE=6_final`. The static IR drop maps of the same run,
 made by `make ir-picture`, are `runs/ir_VDD.png` and `runs/ir_VSS.png`.
 Earlier releases' pictures are in the history of commits a6287ef (F5),
-e13d67d (F6e) and daaa2ee (F7).
+e13d67d (F6e), daaa2ee (F7) and e44ba11 (F10).
 
 ## Status
 
-**Release 1.3 is the last signed-off release**, and main is not signed off.
-Release 1.3's layout is run F10, one `make signoff` of commit 3cd213b in a
-clean clone, signed off with `signoff run --release` at commit e44ba11
-(`SIGNOFF PASS`, 29 passed, record 21 of 21; section "Release 1.3" below);
-run F11, one `make signoff` of e44ba11, gave `SIGNOFF PASS` in one call.
-Every figure in the table of targets below is from F10.
+**Release 1.4 is the last signed-off release** (commit 83c71c1). Its layout
+is run F13, one `make signoff` of commit 9aa53d8 in a clean clone (08:46 to
+11:27 on 2026-12-25), whose sign-off passed every check but the record, since
+the design grew (47,151 cells after synthesis against 44,865); the record was
+then written from that build (`signoff run --record`), and
+`signoff run --release` on the same build at commit 83c71c1 gave
+`SIGNOFF PASS` (section "Release 1.4" below). The project's checks of F13
+passed, 12 of 12. Every figure in the table of targets below is from F13.
 
-Release 1.3 has one fault found since: an age that moves between the two
-stripe queues can hold a cell past the commit bound of interface Section 4.3
-at depth 3 (the bench case below fails on it). Main mends it:
+Release 1.4's changes against release 1.3, each with its test:
 
-1. Commit bound. Each stripe queue is kept in order of age from its head, so
-   a stripe that takes over an age from either queue goes ahead of every
-   younger stripe, the head included. No head is granted on an edge on which
-   a stripe enters its own queue, which frees the head entry for that, and
+1. Commit bound, ages that move between the queues. Each stripe queue is kept
+   in order of age from its head, so a stripe that takes over an age from
+   either queue goes ahead of every younger stripe, the head included, and
    of two due heads the scheduler grants the older one first, alternating
    only between heads of equal age (spec Sections 4.1 and 5). The run
    `requeue` of the bench has the case `timed_move`, whose age moves six
    times between the queues at a deferral limit of 13; on release 1.3's RTL
    a read sampled 26 edges after the watched stripe completed returned an
-   older stripe. The run `commit` checks the new choice between the ports at
-   exact edges. `tests/formal/prove_commit_bound.sh` checks the bound on
-   both write ports and the scheduler with every input free (models
-   document, Section 7): proven at depth 1 for every deferral limit; at
-   depths 2 and 3 no miss within 26 cycles of the reset (30 at depth 2) for
-   every limit and within 48 cycles for limits 0 to 7, and the unbounded
-   proofs did not end (item 2 below).
-2. Registered age compares (commit 310d480): the ages are compared ahead of
+   older stripe.
+2. Held heads. A grant registers the head's address on its edge and takes its
+   words in the cycle after, so a head is held, and not granted, on the edge
+   after one on which its port completed a stripe, only when that edge
+   removes the head or places the new stripe ahead of it (spec Section 5).
+   The bench case `timed_rate` (run `requeue`) lowers the deferral limit from
+   20 to 0 and to 1 while both ports stream into full queues, two edges
+   apart; on the earlier rule, which held a head after every completion of
+   its port, the two ports committed once every two edges and every stripe
+   after the change was written two edges late. The run `commit` checks the
+   new rule at exact edges (`timed_tie_plain`, `timed_older`,
+   `timed_tie_held`, `timed_next`).
+3. Registered age compares (commit 310d480): the ages are compared ahead of
    the address match, on registers only.
-3. Routed-database repair: a repair whose detailed route ends with
-   violations is not delivered; the routed database is kept with its
-   threshold swaps (commit b41a7e8).
+4. Clock gates: at most 64 registers for each gate copy (was 130), so that
+   no gate's sinks set the tree's balancing target (run record, section 19).
+5. Routed-database repair: a repair whose detailed route ends with
+   violations is not delivered, and the routed database is kept with its
+   threshold swaps (commit b41a7e8); paths from the input ports are swapped
+   to a hold target of 12 ps, since their port budget follows the register
+   nearest the mean clock arrival, which sign-off picks on its own
+   extraction (commit 9aa53d8).
 
-Run F12, one `make signoff` of commit 45a61ea (01:19 to 04:25 on
-2026-12-25; the clone was moved on to 1840093, bench and formal check only,
-during global route), gave `SIGNOFF FAIL`, 24 passed (`runs/signoff_F12.log`,
-`runs/release_build.rst` section 19): `routing`, `drc` and `lvs` (45 shorts)
-from the repair's route, which ended with 591 markers around write port 1's
-head entry; `slack`, setup -1.1 ps at SS on one endpoint (write port 1's
-`complete_addr` to its head entry); and `record`, since the design grew
-(47,218 cells after synthesis against 44,865). Hold passed everywhere
-(+3.1 ps at FF). The project's checks passed 11 of 12: the clock insertion
-delay was 361.3 ps at SS against at most 350 ps (skew 60.4 ps).
-
-Run F12s kept F12's routed database with its threshold swaps only, as the
-repair now does when its route fails: routing, DRC, LVS and setup then pass,
-and `SIGNOFF FAIL` remains on 7 hold endpoints at FF (worst -5.0 ps, write
-port 1's head entry), 4 pins over the slew limit and the record
-(`runs/signoff_F12s.log`, section 20).
+`tests/formal/prove_commit_bound.sh` checks the bound of interface Section
+4.3 on both write ports and the scheduler with every input free, the
+deferral limit free at the reset and changing on any edge before the
+watched stripe completes (models document, Section 7): proven at depth 1
+for every limit; at depth 2 no miss within 30 cycles of the reset for every
+limit and 40 cycles for limits 0 to 7; at depth 3 no miss within 26 cycles
+for every limit and 32 for limits 0 to 7 with the limit held from the reset.
 
 Still open:
 
-1. A signed-off layout of main. F12 misses the insertion delay, the repair's
-   route and 1.1 ps of setup (section 19 of the run record). The tree's
-   branch target was 358.1 ps against F10's 340.0 ps, set by write port 1's
-   clock gate of the 128 `word1` assembly registers, whose sinks spread from
-   335.5 to 380.8 ps (trial t2); every other branch is padded up to it. With
-   at most 64 registers for each clock gate copy (the flow's setting from
-   this commit on), the tree stage on F12's placement read 310.1 ps of
-   insertion and 39.0 ps of skew (trial t3). Run t3r routed that tree and
-   ran the sign-off command (not a clean `make signoff`; section 21):
-   `SIGNOFF FAIL`, 27 passed, on hold at FF, -2.5 ps at 2 input-port paths
-   (`wr0_data` to write port 0's `word0`), and on the record (47,218 cells
-   after synthesis against 44,865); setup +3.8 ps at SS, routing, DRC, LVS
-   and the project's checks passed, 12 of 12 (clock tree 303.4 ps of
-   insertion, 42.7 ps of skew, extracted), with 1,512 hold buffers (`runs/signoff_t3r.log`). Next: hold
-   at the input ports, then one clean `make signoff` of main and the
-   record.
+1. Commit bound at depth 3 after the deferral limit is lowered. With the
+   limit changing, the check fails at depth 3 after 24 cycles: the limit
+   falls to 0 while both queues hold five older stripes, and three rewrites
+   of cells ahead of the watched stripe each cost an edge, so it is granted
+   one edge after the bound (models document, Section 7.4; interface
+   Section 4.3 states it). With one edge added to the bound no miss is found
+   within 28 cycles. The RTL of the earlier held-head rule (commit 14d859c)
+   fails the same check after 23 cycles, and release 1.3's fails it with the
+   limit held from the reset. Meeting the bound here needs rewrites that cost
+   no commit edge, which the present pipeline does not give.
 2. The commit bound at depths 2 and 3 is checked only over bounded runs from
-   the reset. `abc pdr` ran for over three hours at each of these depths for
-   limits 0 to 7, and for 45 to 75 minutes for every limit, without a
-   verdict.
-3. Hold buffers: 3,032 in F10 and 1,512 in t3r, not a few hundred.
+   the reset. `abc pdr` ran on the previous held-head rule for over three
+   hours at each of these depths for limits 0 to 7, and for 45 to 75 minutes
+   for every limit, without a verdict; it was not run on release 1.4's RTL.
+3. Hold buffers: 1,726 in F13 (382 at input pins, 381 on scan inputs, 934
+   functional, 29 at SRAM inputs), against 3,032 in F10; not a few hundred.
 4. Mutants. Two mutants survive the bench, and neither can be told apart at
    the ports: the reset value of an entry's due flag written to another
    entry, and the reset value 0 of `entry_age` stuck at 0. Both touch entries
@@ -104,15 +99,68 @@ Still open:
 5. Bench at other depths. The exact-edge checks of the runs `ordering`,
    `config` and `commit` assume depth 3 and fail at depths 1 and 2; at those
    depths only `workload` and `requeue` are run (`tests/run_depths.sh`).
-6. Release 1.2's hand-off has two faults that release 1.3 mends: its SDC
-   sources the sign-off command's helper, and its LEF closes the two outer
-   tracks on each side of every M7 stripe.
+6. The pipeline model (models document, Section 3) marks a granted head in
+   flight on its own edge, so it cannot show why heads are held: a copy that
+   never holds a head passes it. The bench's data checks fail on that RTL.
+7. Release 1.3's fault: an age that moves between the two stripe queues can
+   hold a cell past the commit bound at depth 3 (change 1 above). Release
+   1.2's hand-off has two faults that release 1.3 mends: its SDC sources the
+   sign-off command's helper, and its LEF closes the two outer tracks on each
+   side of every M7 stripe.
 
+Runs F12 (commit 45a61ea), F12s and t3r, which led to changes 4 and 5, are
+recorded in sections 19 to 21 of `runs/release_build.rst`.
 `tests/formal/prove_write_ports.sh` proves the pair of write ports of commit
 986dc6e equal to that of release 1.3; it runs at commits 986dc6e to 15768cf
 and no longer at main, whose write port has the new head outputs.
 
-Release 1.3's changes against release 1.2, each with its test:
+## Release 1.4
+
+- Commit: 83c71c1. Its build is run F13's: one `make signoff` of commit
+  9aa53d8 from a clean checkout at `/work/release14` (08:46 to 11:27 on
+  2026-12-25, 2 h 41 min, detailed routing 78 min at 14 threads and 25.2 GB).
+  At 09:33, during detailed routing, the checkout was moved on to commit
+  1b68f10, which changes the bench, the formal check, the models and
+  documents and no file that the flow reads, so that its sign-off ran that
+  bench. Commits 9aa53d8 to 83c71c1 change no file that the flow reads.
+- Verdict: F13's own sign-off gave `SIGNOFF FAIL` on the record only
+  (synthesized cells 47,151 against 44,865; `runs/signoff_F13.log`), and its
+  project checks passed, 12 of 12. `signoff run --record` on that build
+  (11:30 to 11:47, 8 jobs, at commit 1b68f10) wrote `runs/signoff.csv` (`runs/signoff_F13_record.log`), and
+  `signoff run signoff/lhotse_sbuf.toml --release` on it at commit 83c71c1
+  (11:50 to 12:07, 8 jobs) gave `SIGNOFF PASS`, 29 passed, record 21 of 21, not applicable: frozen, antenna, rebuilt, levels, faults (`runs/signoff_F13_release.log`).
+- Against release 1.3: the five changes of the status section; setup at SS
+  +4.6 ps in place of +1.6, hold at FF +4.4 ps in place of +5.6, clock
+  insertion 304.4 ps in place of 331.0, skew 56.5 ps in place of 51.5, 1,726
+  hold buffers in place of 3,032, cell area 7,245.1 um2 in place of 7,223.7,
+  47,151 cells after synthesis in place of 44,865.
+- Delivered, under `build/handoff/` of that build: as for release 1.3, with
+  the release run's `report.json` (27 files in `MANIFEST.txt`).
+- Open: the items of the status section.
+
+## Release 1.3
+
+- Commit: e44ba11. Its build is run F10's: one `make signoff` of commit
+  3cd213b from a clean checkout at `/work/release11` (18:10 to 20:15, 2 h 05
+  min, detailed routing 51 min at 14 threads and 24.6 GB). Commits 3cd213b
+  to e44ba11 change the sign-off configuration's crossing entry, the record
+  and documents, and no file that the flow reads.
+- Verdict: `signoff run signoff/lhotse_sbuf.toml --release` on that build at
+  commit e44ba11 (20:44 to 20:58, 8 jobs): `SIGNOFF PASS`, 29 passed, record
+  21 of 21, not applicable: frozen, antenna, rebuilt, levels, faults
+  (`runs/signoff_F10_release.log`). The project checks of F10 passed, 12 of
+  12.
+- Against release 1.2: the seven changes of the status section, clock skew
+  51.5 ps in place of 78.5, 3,032 hold cells in place of 3,948, cell area
+  7,223.7 um2 in place of 6,987.2, setup at SS +1.6 ps in place of +9.3.
+- Delivered, under `build/handoff/` of that build: as for release 1.0, with
+  the SDC of `func` and `shift` for SS and FF in place of the flow's SDC, and
+  the release run's `report.json` (27 files in `MANIFEST.txt`).
+- Open: the items of the status section at the time; since found, an age
+  that moves between the stripe queues can miss the commit bound at depth 3,
+  mended in release 1.4.
+
+Its changes against release 1.2, each with its test:
 
 1. Reset. A third synchronizer register drives the logic's reset, and the
    readies are cleared from the second one, so every ready is low in the cycle
@@ -142,28 +190,6 @@ Release 1.3's changes against release 1.2, each with its test:
    (`runs/release_build.rst`, section 16).
 7. Global route. The incremental routes of the repair may end with overflow,
    and the design is routed again in full if the last one leaves any.
-
-## Release 1.3
-
-- Commit: e44ba11. Its build is run F10's: one `make signoff` of commit
-  3cd213b from a clean checkout at `/work/release11` (18:10 to 20:15, 2 h 05
-  min, detailed routing 51 min at 14 threads and 24.6 GB). Commits 3cd213b
-  to e44ba11 change the sign-off configuration's crossing entry, the record
-  and documents, and no file that the flow reads.
-- Verdict: `signoff run signoff/lhotse_sbuf.toml --release` on that build at
-  commit e44ba11 (20:44 to 20:58, 8 jobs): `SIGNOFF PASS`, 29 passed, record
-  21 of 21, not applicable: frozen, antenna, rebuilt, levels, faults
-  (`runs/signoff_F10_release.log`). The project checks of F10 passed, 12 of
-  12.
-- Against release 1.2: the seven changes of the status section, clock skew
-  51.5 ps in place of 78.5, 3,032 hold cells in place of 3,948, cell area
-  7,223.7 um2 in place of 6,987.2, setup at SS +1.6 ps in place of +9.3.
-- Delivered, under `build/handoff/` of that build: as for release 1.0, with
-  the SDC of `func` and `shift` for SS and FF in place of the flow's SDC, and
-  the release run's `report.json` (27 files in `MANIFEST.txt`).
-- Open: the items of the status section at the time; since found, an age
-  that moves between the stripe queues can miss the commit bound at depth 3
-  (status section), mended on main and not yet in a signed-off release.
 
 ## Release 1.2
 
@@ -232,14 +258,14 @@ Release 1.3's changes against release 1.2, each with its test:
 
 ## Targets and results
 
-Each figure is from run F10 (one `make signoff` of commit 3cd213b, release
-1.3) unless named otherwise; main's run F12 is not signed off, and its
-figures are in section 19 of the run record. The sign-off figures come from the run's `report.json`
-(kept as `build/handoff/signoff/report.json`; the run's output is
-`runs/signoff_F10.log`), and the run is recorded in `runs/release_build.rst`,
-section 17. The figures of releases 1.0 (F5), 1.1 (F6e) and 1.2 (F7) are in
-sections 10, 12 and 14 there. Figures marked * are estimates, because they
-rest on the kit's typical-only Liberty view of the SRAM.
+Each figure is from run F13 (one `make signoff` of commit 9aa53d8, release
+1.4) unless named otherwise. The sign-off figures come from the run's
+`report.json` (kept as `build/handoff/signoff/report.json`; the run's output
+is `runs/signoff_F13.log`), and the run is recorded in
+`runs/release_build.rst`, section 22. The figures of releases 1.0 (F5), 1.1
+(F6e), 1.2 (F7) and 1.3 (F10) are in sections 10, 12, 14 and 17 there.
+Figures marked * are estimates, because they rest on the kit's typical-only
+Liberty view of the SRAM.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -248,18 +274,18 @@ rest on the kit's typical-only Liberty view of the SRAM.
 | Read words per cycle, four banks | at least 4.0 | 4.000 | sign-off bench `peak` |
 | Read words per cycle, one bank | at least 2.0 | 2.000 | sign-off bench `conflict` |
 | Read latency, reads that did not wait | at most 7 cycles | 6 | sign-off bench `latency` |
-| Cells | about 50,000 | 44,865 after synthesis (7,128 flops); 50,822 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
-| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +1.6 ps at SS, +206.2 at TT, +289.0 at FF (`func`); +5,251.7 ps at SS (`shift`) * | sign-off |
-| Hold, 8 ps uncertainty | WNS at least 0 | +19.0 ps at SS, +19.0 at TT, +5.6 at FF, in `func` and in `shift` with the paths from `scan_en` * | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 331.0 ps | `scripts/clock_tree_report.tcl`, extracted |
-| Clock skew at SS | at most 80 ps | 51.5 ps (sign-off's own: 51.1 ps) | `scripts/clock_tree_report.tcl`, extracted |
-| Port register skew | at most 58.8 ps | 30.3 ps | sign-off |
-| Clock slew at TT | at most 60 ps | 40.0 ps | sign-off |
+| Cells | about 50,000 | 47,151 after synthesis (7,128 flops); 51,431 placed and routed without fill | sign-off, `scripts/check_vt_mix.py` |
+| Setup, 1.176 ns, 35 ps uncertainty, 5% OCV | WNS at least 0 | +4.6 ps at SS, +208.3 at TT, +288.0 at FF (`func`); +5,263.0 ps at SS (`shift`) * | sign-off |
+| Hold, 8 ps uncertainty | WNS at least 0 | +31.6 ps at SS, +19.7 at TT, +4.4 at FF, in `func` and in `shift` with the paths from `scan_en` * | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 304.4 ps | `scripts/clock_tree_report.tcl`, extracted |
+| Clock skew at SS | at most 80 ps | 56.5 ps (sign-off's own: 56.2 ps) | `scripts/clock_tree_report.tcl`, extracted |
+| Port register skew | at most 58.8 ps | 31.5 ps | sign-off |
+| Clock slew at TT | at most 60 ps | 47.1 ps | sign-off |
 | Data slew at SS | at most 0.32 ns | no pin over the limit | sign-off (electrical, 13 of 13) |
-| SLVT share | at most 32% | 3.30% | `scripts/check_vt_mix.py` |
-| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.638% (4.47 mV) * | sign-off |
-| Power of the workload | none | 56.0 mW, of it 38.9 mW in the SRAMs * | sign-off |
-| Liberty views against the routed macro | within 5 ps | 0.3 ps at SS, TT and FF (1,430 arcs each) | `scripts/compare_liberty.sh` |
+| SLVT share | at most 32% | 3.46% | `scripts/check_vt_mix.py` |
+| Static IR drop per rail, 4 mW per SRAM | at most 2.5% (goal 1.0%) | 0.649% (4.55 mV) * | sign-off |
+| Power of the workload | none | 56.2 mW, of it 38.9 mW in the SRAMs * | sign-off |
+| Liberty views against the routed macro | within 5 ps | 0.4 ps at SS, 0.3 at TT and FF (1,430 arcs each) | `scripts/compare_liberty.sh` |
 | Hand-off SDC against the flow's | equal slack | within 0.01 ps at SS and FF, worst and at every port, in `func` and `shift` | `scripts/check_handoff_sdc.py` |
 | M7 tracks usable by the top level | at least a third | 1,118 of 3,341 (33.46%) from the hand-off LEF | `scripts/check_floorplan.py` |
 | Outline | width 1.5 x height | 213.84 x 142.56 um (30,485 um2), 52.5% utilisation | sign-off, `scripts/check_floorplan.py` |
@@ -284,14 +310,14 @@ checks for the rest.
 | `make cts route final` | Clock tree, routing and the final database and GDS |
 | `make eco-from-route` | Repair on the routed database: threshold swaps first (no new wires), then hold buffers in one pass with `scan_en` free, with an incremental route of the touched nets, with the non-default rules taken off the clock nets that keep their wires; a detailed route that stops with DRT-1231 is run again with the named cells' nets routed again, up to three attempts (run F5: 37 cells, 73 nets, 23 min; trial e16 on F6: 39 cells, 82 nets, 16 min) |
 | `make views` | Hand-off views under `build/handoff` |
-| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB; run F10 on a newer machine: 2 h 05 min, detailed routing 51 min and 24.6 GB; run F12: 3 h 06 min, detailed routing 68 min and the repair's route 31 min) |
+| `make signoff` | Every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (run F5: 3 h 59 min from a clean checkout, detailed routing 95 min at 14 threads and 24.6 GB; run F6: 2 h 53 min, detailed routing 77 min; run F7: 4 h 31 min beside other runs, detailed routing 105 min and 24.8 GB; run F10 on a newer machine: 2 h 05 min, detailed routing 51 min and 24.6 GB; run F12: 3 h 06 min, detailed routing 68 min and the repair's route 31 min; run F13: 2 h 41 min, detailed routing 78 min and 25.2 GB, no route in the repair) |
 
 `make ci` passed in about 22 minutes at 7 threads on this machine, on the
 commit that froze the RTL (5 passed, 0 failed). It passed again on commit
 b5b64fb (5 passed, 0 failed) in 6 minutes, reusing the placed database that
 the earlier run left in `build/`, so that run did not repeat the flow.
 `.ci/run` passed in a clean clone of commit e29c789 with an empty `build/`
-and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). It passed again in clean clones with an empty `HOME` of commit bada8d2 (17:01 to 17:16 on 2026-12-24) and of commit 986dc6e (21:10 to 21:25), and of commit 4fdc107 (04:38 to 04:54 on 2026-12-25), 5 passed, 0 failed each. From placement, run F1 took about 3 h 20 min:
+and an empty `HOME` (17:34 to 18:00 on 2026-12-23, 5 passed, 0 failed). It passed again in clean clones with an empty `HOME` of commit bada8d2 (17:01 to 17:16 on 2026-12-24) and of commit 986dc6e (21:10 to 21:25), and of commit 4fdc107 (04:38 to 04:54 on 2026-12-25) and of commit e8147c6 (10:51 to 11:08), 5 passed, 0 failed each. From placement, run F1 took about 3 h 20 min:
 clock tree 8 min, global route 66 min (most of it in hold repair), detailed
 route 92 min at 14 threads (26.5 GB), final and GDS 7 min, and the sign-off
 run 17 min at 12 threads. `build/` is a work folder. Every result in it is rebuilt by `make` from the
