@@ -38,15 +38,15 @@ against 361.9 ps and 91.7 ps after legalization and repair on run C1):
 
 .. table:: Tree-builder settings
 
-   =========================================================  =============  ==========
-   Change to run C1's CTS_ARGS                                Insertion ps   Skew ps
-   =========================================================  =============  ==========
-   none                                                       371.9          99.2
-   ``-sink_clustering_levels 2``                              371.9          99.2
-   ``-balance_levels``                                        371.9          99.2
-   no ``-num_static_layers``                                  395.9          125.7
-   no ``-num_static_layers``, no ``-distance_between_buffers``  409.6        135.6
-   =========================================================  =============  ==========
+   ===========================================================  ============  =======
+   Change to run C1's CTS_ARGS                                  Insertion ps  Skew ps
+   ===========================================================  ============  =======
+   none                                                         371.9         99.2
+   ``-sink_clustering_levels 2``                                371.9         99.2
+   ``-balance_levels``                                          371.9         99.2
+   no ``-num_static_layers``                                    395.9         125.7
+   no ``-num_static_layers``, no ``-distance_between_buffers``  409.6         135.6
+   ===========================================================  ============  =======
 
 Without the fixed levels the SRAMs, which are joined to the nearest leaf
 buffer after the tree, became the latest sinks. No setting touched the three

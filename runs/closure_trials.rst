@@ -32,18 +32,18 @@ ideal.
 
 .. table:: Worst static drop by level (mV)
 
-   =========================  ============  ===========  ===========
-   Level                      F1, VSS       New, VSS     New, VDD
-   =========================  ============  ===========  ===========
-   Worst drop                 83.2 (11.89%) 4.46 (0.64%) 4.43 (0.63%)
-   M9                         19.5          0            0
-   M8 and V8                  27.9          0.56         0.56
-   Stacks (V6, M7, V7)        2.8           0.54         0.56
-   M6                         26.3          1.68         1.83
-   V5 and M5                  0.05          0.04         0.19
-   M2 to M5 stacks            1.23          0.62         0.39
-   Rails (M1, V1, M2)         5.41          1.02         0.90
-   =========================  ============  ===========  ===========
+   ===================  =============  ============  ============
+   Level                F1, VSS        New, VSS      New, VDD
+   ===================  =============  ============  ============
+   Worst drop           83.2 (11.89%)  4.46 (0.64%)  4.43 (0.63%)
+   M9                   19.5           0             0
+   M8 and V8            27.9           0.56          0.56
+   Stacks (V6, M7, V7)  2.8            0.54          0.56
+   M6                   26.3           1.68          1.83
+   V5 and M5            0.05           0.04          0.19
+   M2 to M5 stacks      1.23           0.62          0.39
+   Rails (M1, V1, M2)   5.41           1.02          0.90
+   ===================  =============  ============  ============
 
 Full-height pins alone gave 1.22% and 1.13%. The M5 straps moved into the
 channels took it under 1.0%. The M7 pads of the M6-to-M9 stacks were 1.54 um
@@ -61,17 +61,17 @@ afterwards.
 
 .. table:: Clock tree at SS
 
-   =====================================  =============  ==========  ==============
-   Tree                                   Insertion (ps)  Skew (ps)  Clock slew TT
-   =====================================  =============  ==========  ==============
-   F1, placement estimate (run C2)        333.0          72.6        n/a
-   F1, global-route estimate (run G3)     435.7          147.9       n/a
-   F1, routed and extracted               413.9          146.4       231 ps
-   K1, placement estimate                 348.4          48.3        97 ps (SS)
-   K1, global-route estimate              373.1          86.3        144 ps
-   K2, placement estimate                 329.0          56.2        97 ps (SS)
-   K2, global-route estimate              330.6          66.2        151 ps (SS)
-   =====================================  =============  ==========  ==============
+   =====================================  ==============  ==========  ==============
+   Tree                                   Insertion (ps)  Skew (ps)   Clock slew TT
+   =====================================  ==============  ==========  ==============
+   F1, placement estimate (run C2)        333.0           72.6        n/a
+   F1, global-route estimate (run G3)     435.7           147.9       n/a
+   F1, routed and extracted               413.9           146.4       231 ps
+   K1, placement estimate                 348.4           48.3        97 ps (SS)
+   K1, global-route estimate              373.1           86.3        144 ps
+   K2, placement estimate                 329.0           56.2        97 ps (SS)
+   K2, global-route estimate              330.6           66.2        151 ps (SS)
+   =====================================  ==============  ==========  ==============
 
 The latest path in K1 ran through a write-port clock gate with 520 registers
 over about 80 x 80 um, whose tree took 184 ps in three levels (88.7 and 71.5 ps

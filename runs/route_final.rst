@@ -90,8 +90,9 @@ sdc, constrained, exceptions) failed only on a row of signoff/pending under
 which nothing failed any more, and those rows were removed. A second run on
 the same database with the new list ended::
 
-   SIGNOFF OPEN lhotse_sbuf (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults The run's
-figures are in runs/signoff.csv. Hold in ``shift`` misses at SS and FF by the
+   SIGNOFF OPEN lhotse_sbuf (not signed off): 23 passed; open: ir, drc, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run's figures are in runs/signoff.csv. Hold in ``shift`` misses at SS and FF by the
 same figures as in ``func`` (R6 is therefore open).
 
 4. Project checks on F1
