@@ -127,11 +127,12 @@ module lhotse_sbuf #(
   // Write ports
   // ---------------------------------------------------------------------------
 
-  logic [1:0]   stripe_valid;
+  logic [1:0]   stripe_open;
   logic [1:0]   stripe_due;
+  logic [1:0]   stripe_full;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0] stripe_own;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0] stripe_taken;
   logic [15:0]  stripe_addr;
-  logic [15:0]  stripe_age;
-  logic [1:0]   stripe_held;
   logic [511:0] stripe_data_0;
   logic [511:0] stripe_data_1;
   logic [1:0]   commit;
@@ -141,6 +142,7 @@ module lhotse_sbuf #(
   logic [1:0][STRIPE_QUEUE_DEPTH-1:0][7:0] queue_ages;
   logic [1:0][STRIPE_QUEUE_DEPTH-1:0][7:0] queue_aged;
   logic [1:0][STRIPE_QUEUE_DEPTH-1:0]      queue_aged_due;
+  logic [1:0][STRIPE_QUEUE_DEPTH-1:0]      queue_dues;
 
   sbuf_write_port #(
     .DEPTH (STRIPE_QUEUE_DEPTH),
@@ -155,12 +157,13 @@ module lhotse_sbuf #(
     .wr_data             (wr0_data),
     .wr_ready            (wr0_ready),
     .defer_limit         (write_defer),
-    .head_valid          (stripe_valid[0]),
-    .head_due            (stripe_due[0]),
     .head_addr           (stripe_addr[7:0]),
     .head_data           (stripe_data_0),
-    .head_age            (stripe_age[7:0]),
-    .head_held           (stripe_held[0]),
+    .next_open           (stripe_open[0]),
+    .next_due            (stripe_due[0]),
+    .next_full           (stripe_full[0]),
+    .next_own            (stripe_own[0]),
+    .next_taken          (stripe_taken[0]),
     .commit              (commit[0]),
     .complete            (complete[0]),
     .complete_addr       (complete_addr[7:0]),
@@ -170,10 +173,12 @@ module lhotse_sbuf #(
     .entry_ages          (queue_ages[0]),
     .entry_aged          (queue_aged[0]),
     .entry_aged_due      (queue_aged_due[0]),
+    .entry_dues          (queue_dues[0]),
     .other_match         (queue_match[1]),
     .other_ages          (queue_ages[1]),
     .other_aged          (queue_aged[1]),
     .other_aged_due      (queue_aged_due[1]),
+    .other_dues          (queue_dues[1]),
     .drop                (dropped[0])
   );
 
@@ -190,12 +195,13 @@ module lhotse_sbuf #(
     .wr_data             (wr1_data),
     .wr_ready            (wr1_ready),
     .defer_limit         (write_defer),
-    .head_valid          (stripe_valid[1]),
-    .head_due            (stripe_due[1]),
     .head_addr           (stripe_addr[15:8]),
     .head_data           (stripe_data_1),
-    .head_age            (stripe_age[15:8]),
-    .head_held           (stripe_held[1]),
+    .next_open           (stripe_open[1]),
+    .next_due            (stripe_due[1]),
+    .next_full           (stripe_full[1]),
+    .next_own            (stripe_own[1]),
+    .next_taken          (stripe_taken[1]),
     .commit              (commit[1]),
     .complete            (complete[1]),
     .complete_addr       (complete_addr[15:8]),
@@ -205,10 +211,12 @@ module lhotse_sbuf #(
     .entry_ages          (queue_ages[1]),
     .entry_aged          (queue_aged[1]),
     .entry_aged_due      (queue_aged_due[1]),
+    .entry_dues          (queue_dues[1]),
     .other_match         (queue_match[0]),
     .other_ages          (queue_ages[0]),
     .other_aged          (queue_aged[0]),
     .other_aged_due      (queue_aged_due[0]),
+    .other_dues          (queue_dues[0]),
     .drop                (dropped[1])
   );
 
@@ -218,7 +226,10 @@ module lhotse_sbuf #(
 
   logic [767:0] write_data;
 
+  logic [7:0]   commit_addr;
+
   assign write_data[511:0] = commit[1] ? stripe_data_1 : stripe_data_0;
+  assign commit_addr       = commit[1] ? stripe_addr[15:8] : stripe_addr[7:0];
 
   sbuf_encoder u_encoder (
     .data   (write_data[511:0]),
@@ -243,7 +254,9 @@ module lhotse_sbuf #(
   logic [1:0]  rebuild_target;
   logic [2:0]  rebuild_left_out;
 
-  sbuf_scheduler u_scheduler (
+  sbuf_scheduler #(
+    .DEPTH (STRIPE_QUEUE_DEPTH)
+  ) u_scheduler (
     .clk              (clk),
     .rst              (rst),
     .head_valid       (head_valid),
@@ -254,11 +267,12 @@ module lhotse_sbuf #(
     .read_weight      (read_weight),
     .served           (served),
     .from_rebuild     (from_rebuild),
-    .stripe_valid     (stripe_valid),
+    .stripe_open      (stripe_open),
     .stripe_due       (stripe_due),
-    .stripe_addr      (stripe_addr),
-    .stripe_age       (stripe_age),
-    .stripe_held      (stripe_held),
+    .stripe_full      (stripe_full),
+    .stripe_own       (stripe_own),
+    .stripe_taken     (stripe_taken),
+    .entry_ages       (queue_ages),
     .commit           (commit),
     .grant_ce         (grant_ce),
     .grant_we         (grant_we),
@@ -282,6 +296,7 @@ module lhotse_sbuf #(
       .grant_ce   (grant_ce[k]),
       .grant_we   (grant_we),
       .grant_addr (grant_addr[8*k +: 8]),
+      .commit_addr (commit_addr),
       .write_data (write_data[128*k +: 128]),
       .read_data  (bank_data[128*k +: 128])
     );

@@ -11,6 +11,9 @@ module sbuf_bank (
   input  logic         grant_ce,
   input  logic         grant_we,
   input  logic [7:0]   grant_addr,
+
+  // commit in the bank-access cycle
+  input  logic [7:0]   commit_addr,
   input  logic [127:0] write_data,
 
   // E3 read data
@@ -20,6 +23,7 @@ module sbuf_bank (
   logic         ce;
   logic         we;
   logic [7:0]   addr;
+  logic [7:0]   sram_addr;
   logic         read_done;
   logic [127:0] sram_data;
 
@@ -32,18 +36,22 @@ module sbuf_bank (
     end
   end
 
-  // The address loads every cycle because an enable from the end of the
+  // The read address loads every cycle because an enable from the end of the
   // grant logic would arrive too late for a clock gate.
   always_ff @(posedge clk) begin
     we   <= grant_we;
     addr <= grant_addr;
   end
 
+  // A commit writes at the address of the committing queue's head, which is
+  // in place from the grant's edge.
+  assign sram_addr = we ? commit_addr : addr;
+
   sbuf_sram u_sram (
     .clk   (clk),
     .ce    (ce & ~scan_en),
     .we    (we),
-    .addr  (addr),
+    .addr  (sram_addr),
     .wdata (write_data),
     .rdata (sram_data)
   );

@@ -2,7 +2,9 @@
 // sbuf_scheduler.sv : commit and read grant scheduler
 // =============================================================================
 
-module sbuf_scheduler (
+module sbuf_scheduler #(
+  parameter int DEPTH = 2
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -16,13 +18,14 @@ module sbuf_scheduler (
   output logic [3:0]   served,
   output logic [3:0]   from_rebuild,
 
-  // write port heads
-  input  logic [1:0]   stripe_valid,
-  input  logic [1:0]   stripe_due,
-  input  logic [15:0]  stripe_addr,
-  input  logic [15:0]  stripe_age,
-  input  logic [1:0]   stripe_held,
-  output logic [1:0]   commit,
+  // stripes of both write ports after the coming edge, port w in field w
+  input  logic [1:0]                 stripe_open,
+  input  logic [1:0]                 stripe_due,
+  input  logic [1:0]                 stripe_full,
+  input  logic [1:0][DEPTH-1:0]      stripe_own,
+  input  logic [1:0][DEPTH-1:0]      stripe_taken,
+  input  logic [1:0][DEPTH-1:0][7:0] entry_ages,
+  output logic [1:0]                 commit,
 
   // bank grants, registered in the banks
   output logic [5:0]   grant_ce,
@@ -40,20 +43,20 @@ module sbuf_scheduler (
   // ---------------------------------------------------------------------------
 
   logic       last_commit;
-  logic [1:0] stripe_open;
   logic [1:0] open_due;
   logic [1:0] candidate;
+  logic [1:0] urgent;
+  logic [1:0] first;
   logic [1:0] pick;
   logic [1:0] older;
   logic       read_waiting;
   logic       commit_any;
   logic       read_cycle;
-  logic [7:0] commit_addr;
 
-  // A granted head stays in flight until its write edge. A held head is not
-  // granted: the coming edge removes it from its entry or places a stripe
-  // with an older age ahead of it.
-  assign stripe_open  = stripe_valid & ~commit & ~stripe_held;
+  // A grant commits the stripe that the coming edge leaves at the head of its
+  // queue, in the cycle after the edge. A port is open when some stripe
+  // stays in its queue after the edge, and due when one of them is due or
+  // the queue is full.
   assign open_due     = stripe_open & stripe_due;
   assign read_waiting = |head_valid;
 
@@ -61,14 +64,62 @@ module sbuf_scheduler (
   assign commit_any = (|open_due) | (~read_waiting & (|stripe_open));
   assign read_cycle = ~commit_any;
 
-  // The older head goes first when both ports qualify, and the ports
-  // alternate between heads of equal age. The ages are registers.
-  assign older[1] = stripe_age[15:8] > stripe_age[7:0];
-  assign older[0] = stripe_age[7:0] > stripe_age[15:8];
-  assign pick[1] = candidate[1] & (~candidate[0] | older[1] | (~older[0] & ~last_commit));
-  assign pick[0] = candidate[0] & ~pick[1];
+  // ---------------------------------------------------------------------------
+  // Order of the two heads after the edge
+  // ---------------------------------------------------------------------------
 
-  assign commit_addr = pick[1] ? stripe_addr[15:8] : stripe_addr[7:0];
+  // Each queue is ordered by age from its head, so the head after the edge is
+  // the oldest stripe that the port holds then. Entry x of either queue is
+  // older than entry y when its age is higher; an age of 8'hfe counts as
+  // equal to 8'hff, as in the queues' own order. The compares take the
+  // registered ages, and only the stay and move flags come late.
+  localparam int ENTRIES = 2 * DEPTH;
+
+  logic [ENTRIES-1:0][7:0]         age_of;
+  logic [ENTRIES-1:0][ENTRIES-1:0] exceeds;
+  logic [1:0][ENTRIES-1:0]         holds;
+  logic [1:0][ENTRIES-1:0]         beats;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        age_of[w * DEPTH + i]      = entry_ages[w][i];
+        holds[w][w * DEPTH + i]     = stripe_own[w][i];
+        holds[w][(1 - w) * DEPTH + i] = stripe_taken[w][i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < ENTRIES; x++) begin
+      for (int y = 0; y < ENTRIES; y++) begin
+        exceeds[x][y] = (age_of[y] < age_of[x]) & (age_of[y] != 8'hfe);
+      end
+    end
+  end
+
+  // older[w]: some stripe of port w after the edge is older than every stripe
+  // of the other port after the edge.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int x = 0; x < ENTRIES; x++) begin
+        beats[w][x] = holds[w][x];
+        for (int y = 0; y < ENTRIES; y++) begin
+          beats[w][x] = beats[w][x] & (~holds[1 - w][y] | exceeds[x][y]);
+        end
+      end
+      older[w] = |beats[w];
+    end
+  end
+
+  // A port whose queue is full after the edge goes first, so that the
+  // stripe that its next beat may complete finds room. Otherwise the older
+  // head goes first, and the ports alternate between heads of equal age.
+  assign urgent  = candidate & stripe_full;
+  assign first[1] = urgent[1] & ~urgent[0];
+  assign first[0] = urgent[0] & ~urgent[1];
+  assign pick[1] = candidate[1] & (~candidate[0] | first[1] | (~first[0] & (older[1] | (~older[0] & ~last_commit))));
+  assign pick[0] = candidate[0] & ~pick[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,16 +408,18 @@ module sbuf_scheduler (
   assign left_out_p1 = ~|left_out_data;
 
   // A source bank granted in step 1 is at the rebuild's cell, so its step 1
-  // address serves both.
+  // address serves both. A commit takes its address from the committing
+  // queue's head in the bank-access cycle (sbuf_bank), so the read address
+  // is loaded in every cycle and the commit decision does not reach it.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       grant_ce[k]          = commit_any | requested[k] | (rebuild_any & ~left_out_data[k]);
-      grant_addr[8*k +: 8] = commit_any ? commit_addr : (requested[k] ? winner_addr[k] : source_addr);
+      grant_addr[8*k +: 8] = requested[k] ? winner_addr[k] : source_addr;
     end
     grant_ce[4]       = commit_any | rebuild_any;
     grant_ce[5]       = commit_any | (rebuild_any & ~left_out_p1);
-    grant_addr[39:32] = commit_any ? commit_addr : source_addr;
-    grant_addr[47:40] = commit_any ? commit_addr : source_addr;
+    grant_addr[39:32] = source_addr;
+    grant_addr[47:40] = source_addr;
   end
 
   assign grant_we = commit_any;

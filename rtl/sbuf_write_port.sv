@@ -17,14 +17,15 @@ module sbuf_write_port #(
   input  logic [127:0] wr_data,
   output logic         wr_ready,
 
-  // queue head
+  // queue head and the stripes that the coming edge leaves in the queue
   input  logic [7:0]   defer_limit,
-  output logic         head_valid,
-  output logic         head_due,
   output logic [7:0]   head_addr,
   output logic [511:0] head_data,
-  output logic [7:0]   head_age,
-  output logic         head_held,
+  output logic         next_open,
+  output logic         next_due,
+  output logic         next_full,
+  output logic [DEPTH-1:0] next_own,
+  output logic [DEPTH-1:0] next_taken,
   input  logic         commit,
 
   // completions of both ports
@@ -38,10 +39,12 @@ module sbuf_write_port #(
   output logic [DEPTH-1:0][7:0] entry_ages,
   output logic [DEPTH-1:0][7:0] entry_aged,
   output logic [DEPTH-1:0]      entry_aged_due,
+  output logic [DEPTH-1:0]      entry_dues,
   input  logic [DEPTH-1:0]      other_match    = '0,
   input  logic [DEPTH-1:0][7:0] other_ages     = '0,
   input  logic [DEPTH-1:0][7:0] other_aged     = '0,
   input  logic [DEPTH-1:0]      other_aged_due = '0,
+  input  logic [DEPTH-1:0]      other_dues     = '0,
 
   // framing drops
   output logic         drop
@@ -179,10 +182,9 @@ module sbuf_write_port #(
   logic             inherited;
   logic [7:0]       incoming_age;
   logic             incoming_due;
-  logic             queue_full;
-  logic             hold_head;
-  logic             ahead_of_head;
-  logic             any_due;
+  logic [DEPTH-1:0] stays;
+  logic [DEPTH-1:0] entry_due_bits;
+  logic [2:0]       next_count;
 
   // older stripes of an entering cell
   always_comb begin
@@ -191,19 +193,10 @@ module sbuf_write_port #(
     end
   end
 
-  // A grant takes the head's address on its edge and the head's data in the
-  // cycle after, so the head entry must keep its stripe across that edge.
-  // The head is held (no grant registered on the coming edge) in the cycle
-  // after this port completed a stripe, when that edge removes the head or
-  // places this port's new stripe ahead of it. The head is the stripe in the
-  // head entry before the edge. With the head held, its entry is free on the
-  // edge and the head may move back. When no stripe of this port completed,
-  // a head that the other port's stripe removes may be granted on this very
-  // edge, so its entry then stays empty for one cycle with the old stripe in
-  // place, and a commit in that cycle writes the old stripe instead of a
-  // younger one.
-  assign head_held = complete & entry_valid[0] & (cancel[0] | ahead_of_head);
-  assign hold_head = entry_valid[0] & cancel[0] & ~commit & ~complete;
+  // A grant registered on an edge commits the stripe that the edge leaves in
+  // the head entry: the bank writes that entry's address and words in the
+  // cycle after. The scheduler therefore chooses among the stripes that stay
+  // after the edge (next_own, next_taken below), and no head is ever held.
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -287,15 +280,11 @@ module sbuf_write_port #(
     end
   end
 
-  // The new stripe goes ahead of the head, whether or not the head is
-  // written or removed on the edge.
-  assign ahead_of_head = incoming & (|(own_match & own_younger[0]) | |(other_match & other_younger[0]));
-
   // target entry of each survivor and of the new stripe
   always_comb begin
     logic [1:0] slot;
-    slot              = {1'b0, hold_head};
-    incoming_position = {1'b0, hold_head};
+    slot              = 2'd0;
+    incoming_position = 2'd0;
     for (int j = 0; j < DEPTH; j++) begin
       position[j]       = slot + {1'b0, behind[j]};
       slot              = slot + {1'b0, survive[j]};
@@ -333,14 +322,34 @@ module sbuf_write_port #(
     end
   end
 
+  // Stripes after the edge. An entry stays when it survives or when this
+  // port's new stripe replaces it and takes its age (next_own), and an entry
+  // of the other queue moves here when this port's new stripe takes its age
+  // (next_taken). A stripe that enters with a new age is the youngest of all
+  // and is not counted: it is granted no earlier than the edge after its
+  // entry. The due flags are those of the cycle before the edge, so a stripe
+  // is granted on the same edges as if it had been the head in that cycle.
   always_comb begin
-    queue_full = 1'b1;
-    any_due    = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      queue_full = queue_full & entry_valid[i];
-      any_due    = any_due | (entry_valid[i] & entry_due[i]);
+      stays[i] = survive[i] | (incoming & own_match[i]);
     end
   end
+
+  assign next_own   = stays;
+  assign next_taken = {DEPTH{incoming}} & other_match;
+
+  always_comb begin
+    next_count = 3'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      next_count = next_count + {2'b0, survive[i]};
+    end
+  end
+
+  // The queue is full after the edge when its survivors and the new stripe
+  // fill every entry. A full queue makes its head due.
+  assign next_full = (next_count + {2'b0, incoming}) >= 3'(DEPTH);
+  assign next_open = (|stays) | (|next_taken);
+  assign next_due  = (|(stays & entry_due_bits)) | (|(next_taken & other_dues)) | next_full;
 
   // queue control
   always_ff @(posedge clk) begin
@@ -369,13 +378,16 @@ module sbuf_write_port #(
     end
   end
 
-  assign head_valid = entry_valid[0];
   assign head_addr  = entry_addr[0];
   assign head_data  = entry_data[0];
-  assign head_age   = entry_age[0];
-  // The head is the oldest entry, so it is due when any entry is due. A full
-  // queue makes its head due as well.
-  assign head_due   = entry_valid[0] & (any_due | queue_full);
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_due_bits[i] = entry_due[i];
+    end
+  end
+
+  assign entry_dues = entry_due_bits;
 
   // ---------------------------------------------------------------------------
   // Ready and framing control
@@ -391,10 +403,9 @@ module sbuf_write_port #(
     end
   end
 
-  // Ready is low only around reset. A port that holds three words with its
-  // queue full has a due head, which the scheduler grants on the next edge or,
-  // after one commit of the other port, on the edge after. The head leaves by
-  // the edge on which a stripe completed by the next beat enters the queue.
+  // Ready is low only around reset. A queue that is full after an edge makes
+  // its port due and first in the scheduler's order, so its head is granted
+  // within two edges and leaves before the next stripe of the port enters.
   always_ff @(posedge clk) begin
     wr_ready <= ~ready_rst;
   end

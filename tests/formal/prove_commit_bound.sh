@@ -11,8 +11,8 @@
 # the limit of the reset edge; by default it may change on any edge before
 # the watched stripe completes. BOUND_EXTRA adds edges to the bound, to
 # measure how far a miss goes (0 for the check itself). RTL_FOLDER
-# holds sbuf_write_port.sv and sbuf_scheduler.sv (default rtl/); ports and a
-# scheduler without the head age and hold signals are wired without them.
+# holds sbuf_write_port.sv and sbuf_scheduler.sv (default rtl/), with the
+# ports of this revision (next_open, next_own, next_taken and the rest).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -37,8 +37,6 @@ command -v yosys >/dev/null || fail "yosys not found"
 for file in sbuf_write_port.sv sbuf_scheduler.sv; do
   [ -f "$rtl/$file" ] || fail "$rtl/$file not found"
 done
-defines=""
-grep -q "stripe_held" "$rtl/sbuf_scheduler.sv" || defines="-D OLD_PORTS"
 
 rm -rf "$build"
 mkdir -p "$build"
@@ -52,7 +50,7 @@ $([ "$mode" = bmc ] && printf 'mode bmc\ndepth %s' "$steps" || echo 'mode prove'
 $([ "$mode" = bmc ] && echo 'abc bmc3' || echo 'abc pdr')
 
 [script]
-read_slang --top commit_bound -G DEPTH=$depth -G LIMIT_MAX=$limit_max -G LIMIT_CHANGES=$limit_changes -G EXTRA=$extra $defines sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
+read_slang --top commit_bound -G DEPTH=$depth -G LIMIT_MAX=$limit_max -G LIMIT_CHANGES=$limit_changes -G EXTRA=$extra sbuf_write_port.sv sbuf_scheduler.sv commit_bound.sv
 prep -top commit_bound
 memory_map
 opt_clean
