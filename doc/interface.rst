@@ -145,7 +145,11 @@ outside reset, at every depth from 1 to 3 and every deferral limit.
 A stripe is committed, which means written to all six SRAMs on one edge, no
 later than edge T + max(L, 1) + 2D + 2, where T is the edge that accepted its
 last beat, L is the deferral limit (register ``WR_DEFER``) and D is the queue
-depth. It is never committed before edge T + 3.
+depth. L is the limit in effect from edge T on; a new ``WR_DEFER`` takes
+effect as Section 6.3 gives, and the bound holds also when the limit changed
+before edge T while stripes were queued. A stripe is never committed before
+edge T + 3, or before edge T + 2 when it removed an older stripe for its cell
+that was still waiting (see below).
 
 A stripe becomes due on edge T + max(L, 1), or earlier when its queue is full.
 While a read request waits on some read port in every cycle, a commit is
@@ -154,30 +158,24 @@ on edge T in such traffic, with no other stripe due, is therefore written
 exactly on edge T + max(L, 1) + 2, also when the next stripe of its port
 completes on edge T + max(L, 1) and enters its queue behind it, and reads whose
 bank access comes earlier return the old contents. At depth 1 such a stripe is
-written on edge T + 3.
-
-L is the limit in effect from edge T on; a new ``WR_DEFER`` takes effect as
-Section 6.3 gives. At depth 3, when ``WR_DEFER`` is lowered while both queues
-hold stripes, a stripe that completes soon after the change can be committed
-after edge T + max(L, 1) + 2D + 2, when cells of stripes queued ahead of it are
-rewritten in the meantime: one edge after it in the case that the check of the
-bound found (specification, Section 5). Depths 1 and 2 meet the bound across
-changes of ``WR_DEFER`` in every case that was checked.
+written on edge T + 3. One write port can commit on consecutive edges.
 
 A read returns the data of the last stripe for its cell committed before its
 bank access. When a stripe completes, every older stripe for the same cell that
 still waits in either queue, and has not been granted, is removed and is never
-committed. A stripe whose grant is registered on the edge after the one on which the
-newer stripe completes is already in flight and is still written, one edge before the
-newer one can be. The last completed stripe for a cell therefore always wins. When both
-ports complete a stripe for the same cell on the same edge, port 1's stripe is
-taken as the newer one, and port 0's stripe is removed.
+committed. A stripe whose grant is registered on or before the edge on which
+the newer stripe completes is still written, before the newer one. A stripe that removes an older one takes over its age and its place in the
+commit order, so it can be written two edges after its last beat. The last
+completed stripe for a cell therefore always wins. When both ports complete a
+stripe for the same cell on the same edge, port 1's stripe is taken as the
+newer one, and port 0's stripe is removed.
 
 For the testbench this gives the following rule. A read whose response is
 sampled at edge R had its bank access at edge R - 4. Its data must equal the
 newest stripe for the cell that completed at or before
 edge R - 5 - (max(L, 1) + 2D + 2), or any stripe for the cell that completed
-later but at or before edge R - 8.
+later but at or before edge R - 8, or at or before edge R - 7 when it removed
+an older waiting stripe for the cell.
 
 5. Read ports
 =============

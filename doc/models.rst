@@ -44,6 +44,17 @@ rule of the completing beat, and completion and queue entry are one step. A
 version with a separate stage per port did not finish within 300 s, after more
 than 9.6 million states.
 
+The commit decision names a port that has a waiting stripe (queued and not in
+flight). The grant registered on the next edge takes the stripe that this edge
+leaves at the head of the port's queue, and the commit in flight, of either
+port, is written on the same edge. The scheduler sees a stripe one edge before
+it enters, but with the stage folded away the decision cannot. The model
+therefore withdraws a decided grant when an entry leaves its port with no
+waiting stripe. A stripe that removes no older stripe of its cell enters the
+decided port's queue only after the grant is registered. It would enter behind
+the granted stripe and is not granted on its entry edge, so the order gives the
+same states.
+
 The sizes are given in the next table.
 
 .. table:: Message model sizes
@@ -63,9 +74,9 @@ The sizes are given in the next table.
 
 * Framing: a stripe completes only from the beats of one ingress cell, and an
   intact cell always completes.
-* Ownership: the registered grant finds the stripe it was decided for, never
-  grants an in-flight stripe again, and every write finds its in-flight head.
-  At most one commit is in flight.
+* Ownership: the registered grant finds a waiting stripe at the head of its
+  port's queue and never grants an in-flight stripe again, and every write
+  finds its in-flight head. At most one commit is in flight.
 * Data: a response returns the stripe committed before its bank access. A cell
   with no stripe waiting holds its newest completed stripe, and the newest
   stripe is the one that waits (or is stored).
@@ -82,7 +93,10 @@ only. Merges, rebuilds, more than one read port, the drop counters, the reset
 synchronizer and ``wr{p}_ready`` are not modelled. Write ready is high outside
 reset, so a completing beat waits instead until its queue has room. The
 pipeline model shows that the room is always there in time at its sizes
-(Sections 3.2 and 4). The SRAMs start with a known stripe in each cell.
+(Sections 3.2 and 4). The SRAMs start with a known stripe in each cell. The
+queues are not ordered by age, and a stripe that takes over an age enters at
+the tail, so the model may grant another waiting stripe than the RTL would.
+No check depends on that order, because at most one stripe of a cell waits.
 
 3. Pipeline model
 =================
@@ -92,22 +106,30 @@ pipeline model shows that the room is always there in time at its sizes
 
 The model contains the schedule stage (E1) and the bank access stage (E2), the
 write ports with four-beat assembly, a one-edge stage between the completing
-beat and the queue, and a queue with age, due and in-flight flags, the
-choice between the ports (the older head first, alternation between heads of
-equal age, and no grant of a head that is held because its port's staged
-stripe enters on the coming edge and removes it or goes ahead of it),
-the read request buffers with the
-registered ready of the interface document (Section 5.2), the round-robin
-pointer, the step-1 bank grants with merges, and the one rebuild with its
-usable-source rule, P1 left out when all five banks are usable and the
-unusable bank left out when exactly four are usable. A bank use table records
-the cell of every bank in each cycle.
+beat and the queue, and a queue with age and in-flight flags. The commit
+decision counts each queue as the coming edge leaves it. A stripe stays when
+it is not written on that edge and no entering stripe of its cell removes it.
+A port is open when one of its stripes stays, and due when a staying stripe
+has reached the deferral limit or when the queue is full after the edge,
+counting the entering stripe. Of two qualifying ports, the one with a full
+queue goes first, then the one with the older head after the edge, and equal
+ages alternate, with port 1 first after the start. The grant registered on the
+edge marks in flight the stripe that the edge leaves at the head of the granted
+queue, after the entries and removals of that edge, so one port can be granted
+on consecutive edges.
+
+The model also contains the read request buffers with the registered ready of
+the interface document (Section 5.2), the round-robin pointer, the step-1 bank
+grants with merges, and the one rebuild with its usable-source rule, P1 left
+out when all five banks are usable and the unusable bank left out when exactly
+four are usable. A bank use table records the cell of every bank in each
+cycle.
 
 Only the head request of each read port is kept. The entries behind it are
 never read by the scheduler, so the head's cell and word are chosen when it
 reaches the head. In the same way, the cell of a staged stripe is chosen as an
-input of the edge on which it enters its queue, which the grant decision of
-that edge sees. Inputs that change nothing are held at zero, so that each
+input of the edge on which it enters its queue, which the commit decision of
+that edge counts. Inputs that change nothing are held at zero, so that each
 successor is reached by one choice only.
 
 The sizes are given in the next table.
@@ -118,7 +140,7 @@ The sizes are given in the next table.
    Item                  Value  Note
    ====================  =====  ===============================================
    Cells                 2
-   Queue depth D         1      Depth 2 was run once, see Section 4
+   Queue depth D         1      Depth 2 was run as a copy, see Section 4
    Deferral limit L      1
    Commit bound          5      max(L, 1) + 2D + 2
    Read ports            2      Weights all 1
@@ -139,7 +161,7 @@ The sizes are given in the next table.
 * Two waiting reads are served in one read cycle, and a read cycle serves at
   least one port.
 * A request buffer never holds more than three requests.
-* The commit write finds its in-flight head, and only one head is in flight.
+* The commit write finds its in-flight head, and only one stripe is in flight.
 * No head request waits four cycles (deadlock and starvation).
 
 3.3 Left out
@@ -154,69 +176,76 @@ granted at two cells in one cycle" after 7,234 states (three threads). The
 correct three-port copy did not finish within 290 s, nor within 100 s with the
 search bounded to five edges (four threads each), so the rule itself is not
 proved. Weights other than 1 and configuration writes are not modelled. A
-stripe always enters at age 1, so the takeover of a removed stripe's age and
-the order of a queue by age are not modelled either. The requeue run of the
-testbench checks them at depths 1 to 3, and the check of Section 7 covers them
-on the RTL. The model marks a granted head in flight on the edge of its grant,
-before the staged stripes enter, so a stripe that enters on that edge never
-moves it: the reason for held heads, a grant that takes the head's words in the
-cycle after its edge, lies outside the model, and a copy that never holds a
-head passes (Section 4). The testbench's data checks cover it: with
-``head_held`` tied to 0 the runs ``requeue``, ``commit`` and ``ordering`` fail.
+stripe always enters at age 1, so the takeover of a removed stripe's age, the
+grant of such a stripe on its entry edge and the order of a queue by age are
+not modelled either. The requeue run of the testbench checks them at depths 1
+to 3, and the check of Section 7 covers them on the RTL.
+
+At depth 1 every open port is also full, so the full-queue preference never
+decides, and a port whose stripe is in flight holds no other stripe, so no port
+is granted on consecutive edges. At depth 2 with L = 1 the second entry stays
+empty (Section 4), with the same result. Neither rule is therefore reached at
+the sizes run, and copies without them pass. The model was not run with a
+longer deferral limit, at which a queue could hold two stripes.
 
 4. Results
 ==========
 
-The depth-1 rows below come from one run of ``make model`` with four threads
-on commit 687f0c3's models (the held heads of Section 3.1), beside a layout
-run, a testbench run and four proofs. The depth-2 row comes from one
-run of the pipeline model of an earlier revision, which alternated between the
-ports and had no hold on the entry edge, with ``DEPTH`` set to 2 and three
-threads, outside the script; it was not run again. The depth-1 run reaches the
-same number of states as that revision's.
+The rows below come from one run of ``make model`` with four threads on the
+models described here, which follow the commit rule of commit 3ab9ff9, beside
+a layout job and a testbench job (load average 8 to 14). The depth-2
+row is a copy of the pipeline model with ``DEPTH`` set to 2 and an added
+invariant that the second entry of each queue stays empty, run with three
+threads outside the script.
 
 .. table:: Model results
 
    ===================  =====  ==========  ============  ==========  ========
    Model                D      States      Rules fired   Run time    Result
    ===================  =====  ==========  ============  ==========  ========
-   sbuf_messages        2      1,807,904   15,516,204    59 s        Pass
-   sbuf_pipeline        1      293,476     31,297,440    202 s       Pass
-   sbuf_pipeline        2      293,476     31,297,440    346 s       Pass
+   sbuf_messages        2      1,076,768   9,656,364     42 s        Pass
+   sbuf_pipeline        1      279,604     31,237,344    238 s       Pass
+   sbuf_pipeline        2      279,604     31,237,344    332 s       Pass
    ===================  =====  ==========  ============  ==========  ========
 
-The depth-2 run reaches exactly the states of depth 1. With L = 1 every stripe
-is due when it enters its queue and is written before the next stripe of its
-port can enter, so the second entry is never used. A depth-2 copy with an
-invariant that the second entry stays empty passes (293,476 states, 337 s,
-three threads). The full-queue rule is therefore not reached by the correct
-model at these sizes, and the room check of Section 3.2 fails only in the
-wrong variant below, in which a full queue is not due and the limit is L + 2.
-The script runs depth 1.
+The depth-2 copy reaches exactly the states of depth 1, and its second entries
+stay empty. With L = 1 every stripe is due in the cycle after its entry and is
+written before the next stripe of its port can enter, so the second
+entry is never used. The full-queue rule is therefore not reached by the
+correct model at these sizes, and the room check of Section 3.2 fails only in
+the wrong variant below, in which a full queue is not due and the limit is
+L + 2. The script runs depth 1. Under the previous rule, with held heads, the
+two models reached 1,807,904 and 293,476 states.
 
-Each check in the next table but the last row was shown to fail on a
-deliberately wrong copy of its model, made outside the repository. The last
-row is a wrong copy that the model does not catch. The runs used four threads
-unless noted.
+Each check in the next table was shown to fail on a deliberately wrong copy of
+its model, made outside the repository, except in the last two rows, which are
+wrong copies that the model does not catch (Section 3.3). The thread count of
+each run is given with its result.
 
 .. table:: Wrong variants
 
    ==============  ==============================================  ====================================================
    Model           Change                                          Failure
    ==============  ==============================================  ====================================================
-   sbuf_messages   Cancellation removed                            "one waiting stripe per cell", 192 states
-   sbuf_pipeline   Full queue not due, L + 2 instead of L          "stripe entered a full queue", 566,774 states
-                                                                   (one thread, 1,009 s)
-   sbuf_pipeline   Stage removed, a stripe enters on its last      "stripe committed before T + 3", 4,244 states
-                   beat
-   sbuf_pipeline   No head ever held                               No failure: passes with 293,476 states (275 s,
-                                                                   three threads); see Section 3.3
+   sbuf_messages   Cancellation removed                            "one waiting stripe per cell", 242 states (three
+                                                                   threads)
+   sbuf_messages   Decided grant kept when an entry removes its    "commit grant with an empty queue", 2,447 states
+                   port's last waiting stripe                      (one thread)
+   sbuf_pipeline   Full queue not due, L + 2 instead of L          "stripe entered a full queue", 512,554 states
+                                                                   (one thread, 839 s)
+   sbuf_pipeline   Stage removed, a stripe enters on its last      "stripe committed before T + 3", 24,052 states
+                   beat                                            (three threads)
+   sbuf_pipeline   A stripe entering on the edge counts as open    "stripe committed before T + 3", 18,654 states
+                                                                   (three threads)
+   sbuf_pipeline   One port never granted on consecutive edges     No failure: the same 279,604 states as the model
+                                                                   (310 s, three threads)
+   sbuf_pipeline   Full-queue preference removed                   No failure: the same 279,604 states as the model
+                                                                   (305 s, three threads)
    ==============  ==============================================  ====================================================
 
-With four threads the full-queue copy stopped first on a commit age outside its
-range, one edge past the bound, after 533,112 states. One thread searches
-breadth first, so it reports the shortest trace, and that trace ends in a full
-queue.
+In the stage-removed copy a stripe enters at age 0, on the edge of its last
+beat. The full-queue copy ran with one thread, which searches breadth first
+and reports the shortest trace.
 
 5. Decisions
 ============
@@ -224,18 +253,21 @@ queue.
 The following points were not settled by the specification and were decided
 for the models.
 
-* A head stripe counts as in flight from the edge that registers its grant,
-  and the cancellation on that edge already treats it as in flight (Section 6,
-  first case). The pipeline model registers the grant before the staged
-  stripes of the same edge enter their queues.
-* The commit of one port is written on the edge that registers the next grant
-  of the other port, so at most one commit is in flight.
-* A stripe spared by this rule may share a queue with a newer stripe of the
-  same cell, so "one stripe for a cell" counts only stripes not in flight.
+* A commit grant names a port, not a stripe. It takes the stripe that the
+  registering edge leaves at the head of that port's queue, so a stripe
+  removed on that edge is never granted (Section 6.1). The pipeline model
+  marks the head in flight after the staged stripes of the edge have entered.
+* The commit in flight is written on the edge that registers the next grant,
+  of either port, so at most one commit is in flight and one port can commit
+  on consecutive edges.
+* An in-flight stripe is never removed. In the message model it may still
+  share a queue with a newer stripe of its cell, so "one waiting stripe per
+  cell" counts only stripes not in flight.
 * After a reset, an in-flight head is still written and becomes the newest
   stripe of its cell.
 * The age of a stripe is the number of edges since the edge that completed it,
-  and it is due when the age is at least L.
+  and it is due when the age is at least L. A port is also due when its queue
+  is full after the coming edge, counting a stripe that enters on it.
 
 6. Counterexamples
 ==================
@@ -243,16 +275,17 @@ for the models.
 6.1 Grant registered on the entry edge
 --------------------------------------
 
-With the specification's wording, in which a stripe is in flight only once its
-grant is registered, the message model fails "granted stripe removed before its
-grant registered". Stripe A for a cell waits at the head of a queue. The
-scheduler grants its port in the cycle before edge G, and on edge G a stripe B
-for the same cell enters its queue on either port. A is not yet in flight, so
-it is removed, and the grant registered on edge G then commits the port's next
-stripe on edge G + 1, one edge after it entered, or an empty entry when the
-queue holds nothing else. The rule added is that the head granted in a cycle
-counts as in flight on the edge that registers the grant. A copy of the
-current model without that rule fails after 2,459 states (one thread).
+Stripe A for a cell waits at the head of a queue. The scheduler grants its
+port in the cycle before edge G, and on edge G a stripe B for the same cell
+enters its queue on either port and removes A. If the decision looks only at
+the heads before the edge, the grant registered on edge G commits whatever the
+port holds next on edge G + 1, which may be a stripe that entered on edge G
+with a new age, or an empty entry. The commit decision therefore counts the
+queues as edge G leaves them. A port is granted only when a stripe that was
+queued before the edge stays, or when the stripe entering on it took over an
+age, and the grant takes the head after the edge. A copy of the message model
+that keeps a decided grant after such an entry fails "commit grant with an
+empty queue" after 2,447 states (one thread).
 
 6.2 Ingress resuming in mid-cell
 --------------------------------
@@ -277,34 +310,37 @@ and one of eight cells), whether a read request waits on each read port, and
 the deferral limit (any value from 0 to 255, or up to ``BOUND_LIMIT_MAX``).
 The harness takes the limit on the reset edge and, unless
 ``BOUND_LIMIT_CHANGES=0``, on any later edge on which a free input asks for
-it while no stripe is watched, so the queues may hold stripes aged under a
-higher limit when the limit falls. Eight
-cells are enough to fill both queues at depth 3 and both assembly registers
-with different cells. The words are held at zero.
+it before the monitor starts marking, so the queues may hold stripes aged
+under a higher limit when the limit falls. Eight cells are enough to fill
+both queues at depth 3 and both assembly registers with different cells.
 
-A monitor picks one completed stripe, of either port and at any time after the
-reset, with a free input, provided the limit did not change on edge T, the
-edge on which the stripe completes; the limit then keeps one value from edge T
-on, and L is that value. The check fails
-when no grant of its cell is registered on any edge from T + 2 to
-T + max(L, 1) + 2D + 1, so that neither it nor a newer stripe of its cell is
-written by edge T + max(L, 1) + 2D + 2 (interface Section 4.3). A grant on edge
-T + 1 or earlier is of an older stripe and does not count. A stripe that found
-no room in its queue would never be written, so the check also covers room.
+From an edge that a free input picks, the harness sets bit 0 of every beat's
+data, and the first stripe that completes with that mark in its last word is
+watched (either port's, by a free input, when both complete one on the same
+edge). Every stripe that completed before it carries no mark, and every
+later one carries it. The stripe completes on edge T, L is the limit from
+edge T on, and the check fails when no commit of its cell with the mark in
+its words is written by edge T + max(L, 1) + 2D + 2 (interface Section 4.3).
+The monitor reads the address and the words of the committing queue's head in
+the cycle of the write, as the banks take them, so a grant that writes a
+newer stripe of the cell counts, and one that writes an older stripe does not.
+A stripe that found no room in its queue would never be written, so the check
+also covers room.
 
 ``abc pdr`` proves the check for every input sequence (``mode prove``).
 ``BOUND_MODE=bmc`` runs ``abc bmc3`` over the first ``BOUND_STEPS`` cycles after
 the reset (26 by default) instead, which finds short counterexamples in
 minutes but proves nothing beyond them. ``BOUND_EXTRA`` adds edges to the
-bound, to measure how far a miss goes.
+bound (or removes them, when negative), to measure how far a miss goes and to
+see the check fail.
 
 7.2 Left out
 ------------
 
 Resets after the first, changes of the deferral limit on or after the watched
-stripe's edge T, the read side beyond whether a request waits (read grants, merges and rebuilds
-take no part in the choice between a commit and reads), the data paths and
-more than eight cells.
+stripe's edge T, the read side beyond whether a request waits (read grants,
+merges and rebuilds take no part in the choice between a commit and reads),
+the data paths beyond the mark and more than eight cells.
 
 7.3 Results
 -----------
@@ -312,39 +348,33 @@ more than eight cells.
 Each row is one run of ``tests/formal/prove_commit_bound.sh`` on this machine,
 one thread each, beside other runs. A bmc row covers every input sequence of
 the given number of cycles from the reset and no longer one; an undecided
-proof is no pass.
+proof is no pass. All rows have the limit changing before the watched stripe
+completes.
 
-.. table:: Commit bound check on the write port and scheduler of commit 687f0c3 (as on main)
+.. table:: Commit bound check on the write ports and scheduler of commit 3ab9ff9
 
-   =====  ====  ========  ==========  =======  ===============  ===================================
-   D      Mode  Cycles    Limits      Changes  Run time         Result
-   =====  ====  ========  ==========  =======  ===============  ===================================
-   1      pdr   all       0 to 255    yes      5 s              Pass (proven)
-   2      bmc   26        0 to 255    no       49 s             Pass
-   3      bmc   26        0 to 255    no       125 s            Pass
-   2      bmc   48        0 to 7      no       68 s             Pass
-   3      bmc   32        0 to 7      no       180 s            Pass
-   2      bmc   30        0 to 255    yes      629 s            Pass
-   2      bmc   40        0 to 7      yes      716 s            Pass
-   3      bmc   34        0 to 15     yes      24 s             Fail at cycle 24 (Section 7.4)
-   3      bmc   28        0 to 15     yes      90 min           One extra edge: no miss (cycle 29
-                                                                not finished, stopped)
-   =====  ====  ========  ==========  =======  ===============  ===================================
+   =====  ====  ========  ==========  =====  ===============  ===================================
+   D      Mode  Cycles    Limits      Extra  Run time         Result
+   =====  ====  ========  ==========  =====  ===============  ===================================
+   1      pdr   all       0 to 255    0      5 s              Pass (proven)
+   2      pdr   all       0 to 7      0      1,569 s          Pass (proven)
+   2      bmc   30        0 to 255    0      388 s            Pass
+   3      bmc   20        0 to 15     0      3 s              Pass
+   3      bmc   27        0 to 15     0      33 min           Pass (cycle 28 not finished)
+   3      bmc   25        0 to 15     -2     25 min           Pass (cycle 26 not finished)
+   3      bmc   32        0 to 15     -3     18 s             Fail at cycle 18
+   =====  ====  ========  ==========  =====  ===============  ===================================
 
-The last row adds one edge to the bound (``BOUND_EXTRA=1``): within 28 cycles
-of the reset no stripe is committed more than one edge after the bound at
-depth 3 with the limit changing. The unbounded proofs at depths 2 and 3 were
-not run on this commit. On commit
-45a61ea, the previous held-head rule, ``abc pdr`` ran for over three hours at
-each of these depths for limits 0 to 7, and for 45 to 75 minutes for every
-limit, without a verdict, and ``abc bmc3`` passed 48 cycles at depths 2 and 3
-for limits 0 to 7 with the limit from the reset.
+With two edges taken off the bound no miss is found within 25 cycles of the
+reset, and with three taken off the check fails, so the check sees writes and
+the design keeps about two edges of margin at the depth and length checked.
 
 7.4 Counterexamples
 -------------------
 
-Each of the following was found by this check, and each is a design that
-the repository held or tried.
+Each of the following was found by this check, in its form of the time (which
+looked for a grant of the watched cell, not for the mark), and each is a
+design that the repository held or tried.
 
 * Commit 15768cf (release 1.3's queue, with the registered age compares):
   ``BOUND_MODE=bmc`` fails at depth 3 after 25 cycles, at a deferral limit of
@@ -356,31 +386,20 @@ the repository held or tried.
   at depth 2 after 24 cycles, at a limit of 4. A stripe entering on the edge
   of the other queue's grant of its cell takes the granted stripe's age and
   goes ahead of the watched stripe, and the alternation then grants the other
-  port's younger head before it. The scheduler now grants the older head
-  first.
-* A variant, never committed, that also held a head on the edge on which a
-  newer stripe of its cell entered the other queue: ``abc bmc3`` fails at
-  depth 2 after 16 cycles, at a limit of 4. Each completion of the cell on
-  either port moved the age and held the head for an edge, so the held
-  edges outnumbered the grants.
+  port's younger head before it.
 * Commit 14d859c (a head held in the cycle after every completion of its
   port), with the limit changing: ``abc bmc3`` fails at depth 3 after 23
   cycles (limits 0 to 15, 20 s). The bench case ``timed_rate`` shows the same
   cause at a fixed phase: one commit every two edges while both ports stream.
-* Commit 687f0c3 (as on main), with the limit changing: ``abc bmc3`` fails at
-  depth 3 after 24 cycles (24 s). The limit falls from above 8 to 0 on
-  edge 14; the watched stripe, port 1's of cell 6, completes on edge 15 with
-  five older stripes in the two queues, all due at once. Their grants are
-  registered on edges 16, 17, 18, 20 and 22, and edges 19, 21 and 23 carry no
-  grant: on 19 port 0's head is held by its port's rewrite of that cell
-  (port 1's head in flight), on 21 port 1's head is held by a stripe that
-  took an older age from port 0's queue (port 0's head in flight), and on 23
-  port 0's rewrite of cell 6, which took over the watched stripe's age, has
-  not yet entered its queue. Its grant on edge 24 is one edge after the
-  bound. Each rewrite of a cell ahead costs an edge, and with a constant
-  limit the stripes ahead would have been due, and granted, earlier.
-* A variant, never committed, that also let a head be granted on the edge on
-  which its port's rewrite of the same cell replaces it, writing the rewrite:
-  ``abc bmc3`` fails at depth 3 after 19 cycles, because the monitor does not
-  count a grant on edge T + 1, which that variant uses to write the watched
-  stripe itself. The check as written cannot judge such a variant.
+* Commit 687f0c3 (a head held only when the edge after its port's completion
+  removes it or places the new stripe ahead of it), with the limit changing:
+  ``abc bmc3`` fails at depth 3 after 24 cycles (24 s). The limit falls from
+  above 8 to 0 on edge 14, and the watched stripe completes on edge 15 with
+  five older stripes in the two queues, all due at once. Edges 19, 21 and 23
+  carry no grant: a head held by its port's rewrite of its cell, a head held
+  by a stripe that took an older age from the other queue, and a rewrite of
+  the watched cell that had not yet entered its queue, each while the other
+  port's head was in flight. The grant came one edge after the bound. The
+  present rule (spec Section 4.1) removes all three causes: no head is held,
+  a stripe that took over an age is granted on its entry edge, and a port
+  may be granted while its previous stripe is in flight.

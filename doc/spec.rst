@@ -144,8 +144,10 @@ physical design.
 A commit granted on edge G writes all six SRAMs on edge G + 1 (the same stage as
 a read's bank access). The data banks take the four words of the queue head of
 the granted port and the parity banks the encoder's output, computed in the
-cycle between G and G + 1. The write port removes the stripe from its queue on
-edge G + 1.
+cycle between G and G + 1. Every bank takes the head's cell address through a
+multiplexer behind its address register, which holds a read address, so the
+commit decision reaches only the enables. The write port removes the stripe
+from its queue on edge G + 1.
 
 4. Scheduler
 ============
@@ -154,28 +156,43 @@ edge G + 1.
 -------------------
 
 The scheduler decides once per cycle, and its decision is registered on the
-next edge. A write port's head stripe is due when the age of any stripe in its
-queue has reached the deferral limit L, or when the queue is full. The age of a
-stripe counts the edges since it completed, or since the older stripe that it
-replaced completed (Section 5). A
-head stripe is in flight from the edge that registers its grant to the edge
-that writes it, and the scheduler does not grant it again. At most one commit
-is in flight at a time, because one port's SRAM write falls on the same edge
-that registers the next grant.
+next edge. A commit granted on edge G writes the stripe that is at the head of
+the granted port's queue after edge G (Section 3). The scheduler therefore
+looks at the stripes that each queue holds after the coming edge: those that
+are not in flight and not removed on the edge, and the stripe that enters on
+it. It learns these from the queue registers and from the completions of the
+cycle, which are registers too.
 
-A head stripe is held, and not granted, on the edge after one on which its
-port completed a stripe, when that edge removes the head or places the new
-stripe ahead of it (Section 5). A head that may be granted in a cycle is
-called open.
+A stripe held after the edge is open when it was in its queue before the edge,
+or when it enters on the edge and took over the age of an older stripe of its
+cell that it removes (Section 5). A stripe that enters with a new age is the
+youngest of all and is open from the next edge on. A port is open when its
+queue holds an open stripe after the edge, and its head after the edge is then
+open, because it is the oldest. A port is due when one of its open stripes has
+reached the deferral limit L in the cycle (its age, or for an entering stripe
+the age that it takes over), or when its queue is full after the edge,
+counting an entering stripe.
 
-* When any open head stripe is due, a commit is granted. When both are due,
-  the older head, by the registered ages of Section 5, wins, and between heads
-  of equal age the port that was not granted the last commit wins.
-* Otherwise, when no read port has a request waiting and a head stripe is
-  open, a commit is granted, with the same rule between the ports.
+* When a port is open and due, a commit is granted. When both are, a port
+  whose queue is full after the edge wins over one whose queue is not. Otherwise
+  the port with the older head after the edge wins, by the ages of Section 5,
+  and between heads of equal age the port that was not granted the last commit
+  wins.
+* Otherwise, when no read port has a request waiting and a port is open, a
+  commit is granted, with the same rule between the ports.
 * Otherwise the reads are granted.
 
-A commit takes all six banks, so no read is granted with it.
+A commit takes all six banks, so no read is granted with it. A stripe is in
+flight from the edge that registers its grant to the edge that writes it. The
+next stripe of the same port may be granted on the edge after the grant, so
+one port can commit on consecutive edges. At most one commit is in flight at a
+time, because a port's SRAM write falls on the same edge that registers the
+next grant.
+
+The order of the two heads after the edge is found without knowing which
+stripe becomes a head. Every pair of the 2D entries compares its registered
+ages, and a port's head is older when one of its stripes after the edge is
+older than every stripe of the other port after the edge.
 
 4.2 Read priority
 -----------------
@@ -228,19 +245,16 @@ document (Section 4.1).
 When a stripe enters its queue, every older stripe for the same cell that waits
 in either queue, and is not in flight, is removed on the same edge. When both
 ports complete a stripe for one cell on one edge, both would enter on the same
-edge, so port 0's stripe is removed and port 1's enters its queue. A head of
-the other queue whose grant is registered on the edge on which a newer stripe
-for its cell enters is in flight, so it is still written, one edge before the
-newer stripe can be. A queue therefore holds at most one stripe for a cell
-that is not in flight, and the last completed stripe for a cell is the one
-that remains.
+edge, so port 0's stripe is removed and port 1's enters its queue. A stripe
+whose grant is registered on or before the edge on which a newer stripe for its
+cell completes is in flight or written when that stripe enters, so it is still
+written, and it hands no age on. No stripe is granted on the edge that removes
+it. A queue therefore holds at most one stripe for a cell that is not in
+flight, and the last completed stripe for a cell is the one that remains.
 
 The age of a new stripe is 1 on the edge on which it enters, so it counts the
 edges since the stripe completed. A stripe that removes an older one takes over
-the older stripe's age. So does a stripe that enters its queue on the edge that
-registers the grant of an older stripe of its cell at the head of the other
-queue, which is then written anyway, so the newer stripe is due at once.
-Without this, two ports that keep rewriting one cell faster than the deferral
+the older stripe's age. Without this, two ports that keep rewriting one cell faster than the deferral
 limit would restart the age on every stripe and the cell would never be
 committed.
 
@@ -253,61 +267,49 @@ younger stripe of its queue. The head is the oldest stripe of its queue, so a
 port's head is due when any of its stripes is due, and of two due heads the
 scheduler grants the older one first.
 
-A grant registers the head's address on its edge and takes the head's words in
-the cycle after, so the head's entry must keep its stripe across the edge of
-the grant. In the cycle after a port completed a stripe, its head is therefore
-held, and not granted on the coming edge, when that edge removes the head (the
-port's own stripe or the other port's is of the head's cell) or places the
-port's new stripe ahead of it (the new stripe took over an older age from the
-other queue). On such an edge the head's entry is free, and the head may move
-back. A stripe that enters behind the head holds nothing, so the head may be
-granted on the edge on which it enters. When the other port's entering stripe
-removes the head of a queue whose port completed no stripe on the edge before,
-the head was not held and may be granted on that same edge, since the port
-learns of a grant only one cycle after it is registered. The head's entry then
-stays empty for one cycle, with the removed stripe's words still in it, so that
-such a grant writes the removed stripe and not a younger one. The stripes
-behind move up one edge later. The head is the stripe in the head entry before
-the edge, so a stripe behind a head that is written on that edge, or one that
-moves up into an empty head entry, leaves no empty entry when it is removed.
+A grant writes the stripe that its edge leaves at the head, with the address
+and the words of the head entry in the cycle after the edge. Each write port
+tells the scheduler which of its stripes stay after the coming edge, whether
+one of them is due and whether the queue is full then, and the scheduler needs
+no more than that and the registered ages (Section 4.1). No head is held, and
+a stripe that took over an age may be granted on the edge on which it enters.
 
-A stripe that completes on edge T is committed on or after edge T + 3 and on or
-before edge T + max(L, 1) + 2D + 2, with D the queue depth. A stripe that
-removes it and takes over its age is committed by the same edge. The age
-becomes due on edge T + max(L, 1) at the latest, since the stripe is in its
-queue from edge T + 1. From then on the stripes ahead of the one that holds the
-age are at least as old, so at a limit that has not changed they are due and
-the port's head is due. A younger head of the other port is granted before it
-only on an edge on which this port's head cannot be: in the cycle after its own
-grant, while it is in flight, in the cycle in which its entry is held empty, or
-on an edge on which it is held, which follows a completion of its port and so
-happens at most once in four edges. When a newer stripe of the cell completes
-on the other port, the age moves to the other queue, where the stripe is again
-placed behind older stripes only. These steps alone do not give the bound,
-since an age can move many times and stripes that take over older ages from
-the other queue's grants can go ahead of it. The bound is therefore checked on
-the design itself by ``tests/formal/prove_commit_bound.sh`` (the models
-document, Section 7), with the limit held from the reset and with the limit
-changed on any edge before the watched stripe completes. When the limit is
-lowered while both queues hold stripes aged under the higher limit, those
-stripes are all due at once, and at depth 3 the check finds a stripe committed
-after the bound (models document, Section 7.3). The testbench run ``requeue``
-checks the bound at depths 1 to 3, with the limit lowered while both ports
-stream into full queues among its cases, and the run ``commit`` checks the
-edges of the rules above at depth 3.
+A stripe S that completes on edge T is committed on or after edge T + 3, or
+T + 2 when it removed an older waiting stripe of its cell, and on or before
+edge T + max(L, 1) + 2D + 2, with D the queue depth. A stripe that removes it
+and takes over its age is committed by the same edge. Let A be the stripes in
+either queue, not in flight, whose age is at least that of S, S included.
+After edge T + 1 the queues hold at most 2D stripes, so A has at most 2D
+members. A stripe that enters later with a new age is younger than S, and one
+that takes over an age takes it from a member of A that it removes, so A never
+grows. The age of S reaches max(L, 1) in the cycle after edge T + max(L, 1),
+and L holds from edge T on, so from then on every member of A is due. A queue
+that holds a member of A after an edge has its head in A, and that head is
+open from edge T + 2 on. So every edge from T + max(L, 1) + 1 on grants a
+member of A, unless the other queue holds none of A and wins by a full queue.
+That queue is then full of stripes that completed after T, which its own port
+delivers at most one in four edges, and while it held members of A they were
+granted first. The members of A are therefore granted by edge
+T + max(L, 1) + 2D + 1 and written by the bound. The argument does not count
+the loss edges exactly, so the bound is also checked on the design itself by
+``tests/formal/prove_commit_bound.sh`` (the models document, Section 7), with
+the limit held from the reset and with the limit changed on any edge before
+the watched stripe completes. The testbench run ``requeue`` checks the bound
+at depths 1 to 3, with the limit lowered while both ports stream among its
+cases, and the run ``commit`` checks the edges of the rules above at depth 3.
 
 ``wr{p}_ready`` is low only at a reset, because a queue always has room when a
-stripe enters it. No stripe enters on an edge after which its port holds three
-words of a cell, so a queue that is full after such an edge t was full before
-it, with a head that was not in flight, since an in-flight head leaves on edge
-t. Its port completes no stripe on edge t - 1 or t, so its head is not held on
-edge t or t + 1. A full queue makes its head due, so the head is granted on
-edge t, or on edge t + 1 when the other port's head is granted on edge t and is
-then in flight. The head then leaves on edge t + 1 or t + 2, and the next
-stripe of the port completes on edge t + 1 at the earliest and enters on edge
-t + 2. Streaming writes therefore never stall at any depth from 1 to 3; a
-stripe that found no room would never be written, and the check of the bound
-covers that too.
+stripe enters it. When a stripe fills its port's queue on edge e, it completed
+on edge e - 1, so the next stripe of the port completes on edge e + 3 at the
+earliest and enters on edge e + 4. From edge e on the queue is full after each
+edge, so the port is due and wins over a port whose queue is not full. When
+both queues are full the older head wins, and the winning queue can be full
+again after the next edge only when its own new stripe enters there, which
+happens at most once in four edges. The port whose queue filled on edge e is
+therefore granted on edge e + 2 at the latest, and its head leaves on edge
+e + 3, before the next stripe enters. Streaming writes therefore never stall
+at any depth from 1 to 3; a stripe that found no room would never be written,
+and the check of the bound covers that too.
 
 6. Read ports
 =============

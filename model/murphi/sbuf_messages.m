@@ -40,9 +40,8 @@ type
   end;
 
   grant_t : record
-    valid  : boolean;
-    port   : wport_t;
-    victim : boolean;
+    valid : boolean;
+    port  : wport_t;
   end;
 
   stage_t : enum { IDLE, GRANTED, ACCESSED };
@@ -87,11 +86,31 @@ begin
   return !(port[p].open & port[p].count = WORDS-1 & queue_count(p) = DEPTH);
 end;
 
--- A head named by the grant decided in this cycle counts as in flight.
-function protected(p : wport_t; s : slot_t) : boolean;
+-- A stripe waits when it is queued and not in flight.
+function waiting(p : wport_t; s : slot_t) : boolean;
 begin
-  return port[p].queue[s].inflight
-         | (s = 0 & decision.valid & decision.port = p);
+  return port[p].queue[s].valid & !port[p].queue[s].inflight;
+end;
+
+function grantable(p : wport_t) : boolean;
+begin
+  return exists s : slot_t do waiting(p, s) endexists;
+end;
+
+function older_waiting(c : cell_t) : boolean;
+begin
+  return exists p : wport_t do exists s : slot_t do
+           waiting(p, s) & port[p].queue[s].cell = c
+         endexists endexists;
+end;
+
+-- A stripe that takes over no age is not granted on its entry edge, so while
+-- a grant of its port is decided and not yet registered it waits for that
+-- edge to pass. It would enter behind the granted stripe either way.
+function may_complete(p : wport_t) : boolean;
+begin
+  return !(decision.valid & decision.port = p & port[p].open
+           & port[p].count = WORDS-1 & !older_waiting(port[p].cell));
 end;
 
 procedure clear_entry(var e : entry_t);
@@ -104,9 +123,6 @@ end;
 
 procedure remove_slot(p : wport_t; s : slot_t);
 begin
-  if s = 0 & decision.valid & decision.port = p then
-    decision.victim := true;
-  endif;
   for k : slot_t do
     if k >= s & k < DEPTH-1 then
       port[p].queue[k] := port[p].queue[k+1];
@@ -148,7 +164,6 @@ procedure clear_decision();
 begin
   decision.valid := false;
   undefine decision.port;
-  decision.victim := false;
 end;
 
 -- =============================================================================
@@ -191,8 +206,7 @@ begin
   for p : wport_t do
     for step : slot_t do
       s := DEPTH-1-step;
-      if port[p].queue[s].valid & port[p].queue[s].cell = c
-         & !protected(p, s) then
+      if waiting(p, s) & port[p].queue[s].cell = c then
         remove_slot(p, s);
       endif;
     endfor;
@@ -219,11 +233,16 @@ begin
   close_cell(p);
 end;
 
+-- The scheduler sees a stripe one edge before it enters. A decided grant
+-- whose port is left with no waiting stripe was never made.
 procedure complete(p : wport_t);
 begin
   check_framing(p);
   cancel_older(port[p].cell);
   enqueue(p);
+  if decision.valid & !grantable(decision.port) then
+    clear_decision();
+  endif;
 end;
 
 procedure ingress_advance(p : wport_t);
@@ -250,7 +269,7 @@ endruleset;
 
 ruleset p : wport_t do
   rule "next beat"
-    ingress[p].next != 0 & room(p)
+    ingress[p].next != 0 & room(p) & may_complete(p)
   ==>
   begin
     if accept_beat(p, false, 0) then
@@ -275,7 +294,7 @@ endruleset;
 -- edge, and port 1 wins a shared cell
 rule "last beats on one edge"
   ingress[0].next = WORDS-1 & ingress[1].next = WORDS-1
-  & room(0) & room(1)
+  & room(0) & room(1) & may_complete(0) & may_complete(1)
 ==>
 var done0 : boolean;
     done1 : boolean;
@@ -304,23 +323,22 @@ end;
 
 ruleset p : wport_t do
   rule "commit decision"
-    !decision.valid & port[p].queue[0].valid & !port[p].queue[0].inflight
+    !decision.valid & grantable(p)
   ==>
   begin
     decision.valid := true;
     decision.port := p;
-    decision.victim := false;
   end;
 endruleset;
 
--- The other port's commit is written on the edge that registers this grant.
+-- The commit in flight, of either port, is written on the edge that
+-- registers this grant. The grant takes the head that the edge leaves.
 rule "commit grant registered"
-  decision.valid & !port[1-decision.port].queue[0].inflight
+  decision.valid & !port[0].queue[0].inflight & !port[1].queue[0].inflight
 ==>
 var p : wport_t;
 begin
   p := decision.port;
-  assert !decision.victim "granted stripe removed before its grant registered";
   assert port[p].queue[0].valid "commit grant with an empty queue";
   assert !port[p].queue[0].inflight "second grant of an in-flight stripe";
 
@@ -455,9 +473,8 @@ invariant "at most one commit in flight"
 invariant "one waiting stripe per cell"
   forall p : wport_t do forall s : slot_t do
   forall q : wport_t do forall t : slot_t do
-    (port[p].queue[s].valid & port[q].queue[t].valid
-     & port[p].queue[s].cell = port[q].queue[t].cell
-     & !protected(p, s) & !protected(q, t))
+    (waiting(p, s) & waiting(q, t)
+     & port[p].queue[s].cell = port[q].queue[t].cell)
     -> (p = q & s = t)
   endforall endforall
   endforall endforall;
@@ -474,8 +491,7 @@ invariant "drained cell holds its newest stripe"
 invariant "last completed stripe wins"
   forall c : cell_t do
     forall p : wport_t do forall s : slot_t do
-      (port[p].queue[s].valid & port[p].queue[s].cell = c
-       & !protected(p, s))
+      (waiting(p, s) & port[p].queue[s].cell = c)
       -> port[p].queue[s].value = newest[c]
     endforall endforall
   endforall;

@@ -34,8 +34,8 @@ type
   end;
 
   -- A completed stripe waits one edge in the stage before it enters the queue.
-  -- Its cell is chosen as an input of the edge on which it enters, which the
-  -- grant decision of that edge sees (held heads).
+  -- Its cell is chosen as an input of the edge on which it enters, because
+  -- the commit decision of that edge counts the queues after the entry.
   write_port_t : record
     count  : 0..BEATS-1;
     staged : boolean;
@@ -73,55 +73,66 @@ var
 -- Write side
 -- =============================================================================
 
-function occupancy(p : wport_t) : 0..DEPTH;
-var n : 0..DEPTH;
-begin
-  n := 0;
-  for s : slot_t do
-    if wport[p].queue[s].valid then n := n + 1; endif;
-  endfor;
-  return n;
-end;
-
 -- The stripes that enter on the coming edge are those staged, of cells c0
--- and c1; port 0's is dropped when both are of one cell. A head is held (not
--- granted) when its port has a staged stripe and that edge removes the head
--- or places the port's new stripe ahead of it, with an age taken over from
--- an older stripe of the other queue.
-function held(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
-var mine : cell_t;
-    theirs : cell_t;
-    enters : boolean;
+-- and c1; port 0's is dropped when both are of one cell.
+function enters(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
 begin
-  if !wport[p].staged | !wport[p].queue[0].valid then return false; endif;
-  if p = 0 then mine := c0; theirs := c1; else mine := c1; theirs := c0; endif;
-  if mine = wport[p].queue[0].cell then return true; endif;
-  if wport[1-p].staged & theirs = wport[p].queue[0].cell then return true; endif;
-  enters := !(p = 0 & wport[1].staged & c0 = c1);
-  return enters & (exists s : slot_t do
-           wport[1-p].queue[s].valid & !wport[1-p].queue[s].inflight
-           & wport[1-p].queue[s].cell = mine
-           & wport[1-p].queue[s].age > wport[p].queue[0].age endexists);
+  return wport[p].staged & !(p = 0 & wport[1].staged & c0 = c1);
 end;
 
-function grantable(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
+-- A stripe stays over the coming edge when it is not written on it and no
+-- entering stripe of its cell removes it. Only stripes that stay are open:
+-- every stripe enters at age 1, so none is granted on its entry edge.
+function stays(p : wport_t; s : slot_t; c0 : cell_t; c1 : cell_t) : boolean;
+var c : cell_t;
 begin
-  return wport[p].queue[0].valid & !wport[p].queue[0].inflight
-         & !held(p, c0, c1);
+  if !wport[p].queue[s].valid | wport[p].queue[s].inflight then return false; endif;
+  c := wport[p].queue[s].cell;
+  return !(wport[0].staged & c0 = c) & !(wport[1].staged & c1 = c);
 end;
 
--- Of two qualifying heads the older goes first, equal ages alternate.
-function first_port() : wport_t;
+function open(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
 begin
-  if wport[0].queue[0].age > wport[1].queue[0].age then return 0; endif;
-  if wport[1].queue[0].age > wport[0].queue[0].age then return 1; endif;
-  return 1 - last;
+  return exists s : slot_t do stays(p, s, c0, c1) endexists;
+end;
+
+-- Queue full after the edge, counting the entering stripe
+function full(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
+var n : 0..DEPTH+1;
+begin
+  n := enters(p, c0, c1) ? 1 : 0;
+  for s : slot_t do
+    if stays(p, s, c0, c1) then n := n + 1; endif;
+  endfor;
+  return n >= DEPTH;
 end;
 
 function due(p : wport_t; c0 : cell_t; c1 : cell_t) : boolean;
 begin
-  return grantable(p, c0, c1)
-         & (wport[p].queue[0].age >= DEFER | occupancy(p) = DEPTH);
+  return (exists s : slot_t do
+            stays(p, s, c0, c1) & wport[p].queue[s].age >= DEFER endexists)
+         | (open(p, c0, c1) & full(p, c0, c1));
+end;
+
+-- Age of the head after the edge. The queue is ordered by age, so that is
+-- the first stripe that stays.
+function oldest(p : wport_t; c0 : cell_t; c1 : cell_t) : age_t;
+begin
+  for s : slot_t do
+    if stays(p, s, c0, c1) then return wport[p].queue[s].age; endif;
+  endfor;
+  return 0;
+end;
+
+-- Of two qualifying ports a full queue goes first, then the older head, and
+-- equal ages alternate.
+function first_port(c0 : cell_t; c1 : cell_t) : wport_t;
+begin
+  if full(0, c0, c1) & !full(1, c0, c1) then return 0; endif;
+  if full(1, c0, c1) & !full(0, c0, c1) then return 1; endif;
+  if oldest(0, c0, c1) > oldest(1, c0, c1) then return 0; endif;
+  if oldest(1, c0, c1) > oldest(0, c0, c1) then return 1; endif;
+  return 1 - last;
 end;
 
 procedure clear_entry(var e : entry_t);
@@ -142,15 +153,15 @@ begin
   clear_entry(wport[p].queue[DEPTH-1]);
 end;
 
--- Older stripes of a cell leave both queues, apart from a head in flight
+-- Older stripes of a cell leave both queues. The head in flight was
+-- written earlier on the same edge, so none is in flight here.
 procedure cancel_older(c : cell_t);
 var s : slot_t;
 begin
   for p : wport_t do
     for step : slot_t do
       s := DEPTH-1-step;
-      if wport[p].queue[s].valid & wport[p].queue[s].cell = c
-         & !wport[p].queue[s].inflight then
+      if wport[p].queue[s].valid & wport[p].queue[s].cell = c then
         remove_slot(p, s);
       endif;
     endfor;
@@ -284,14 +295,14 @@ begin
 
   if due(0, c0, c1) | due(1, c0, c1) then
     commit_next.valid := true;
-    if due(0, c0, c1) & due(1, c0, c1) then commit_next.port := first_port();
+    if due(0, c0, c1) & due(1, c0, c1) then commit_next.port := first_port(c0, c1);
     elsif due(0, c0, c1) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;
-  elsif !any_waiting() & (grantable(0, c0, c1) | grantable(1, c0, c1)) then
+  elsif !any_waiting() & (open(0, c0, c1) | open(1, c0, c1)) then
     commit_next.valid := true;
-    if grantable(0, c0, c1) & grantable(1, c0, c1) then commit_next.port := first_port();
-    elsif grantable(0, c0, c1) then commit_next.port := 0;
+    if open(0, c0, c1) & open(1, c0, c1) then commit_next.port := first_port(c0, c1);
+    elsif open(0, c0, c1) then commit_next.port := 0;
     else commit_next.port := 1;
     endif;
   elsif any_waiting() then
@@ -409,13 +420,6 @@ begin
     endfor;
   endfor;
 
-  -- grant registers
-  commit := commit_next;
-  if commit.valid then
-    wport[commit.port].queue[0].inflight := true;
-    last := commit.port;
-  endif;
-
   -- stripes completed on the previous edge enter their queues
   if wport[0].staged & wport[1].staged & cell[0] = cell[1] then
     wport[0].staged := false;
@@ -426,6 +430,14 @@ begin
       enqueue(p, cell[p]);
     endif;
   endfor;
+
+  -- The grant registers take the head that the edge leaves in the granted
+  -- queue, after the entries and removals above.
+  commit := commit_next;
+  if commit.valid then
+    wport[commit.port].queue[0].inflight := true;
+    last := commit.port;
+  endif;
 
   -- write beats and completions
   for p : wport_t do
@@ -501,7 +513,7 @@ begin
   endfor;
   commit.valid := false;
   undefine commit.port;
-  last := 1;
+  last := 0;
   pointer := 0;
 end;
 
