@@ -10,7 +10,9 @@ Lhotse-SBUF Design Review
 ===========
 
 The plan was reviewed twice against the requirements, each time by working
-concrete cases through it. Every finding
+concrete cases through it. The commit decision of specification Section 4.1,
+which changed after the plan, was reviewed in the same way, with a formal
+harness and random simulation kept outside the repository, and gave C1 only. Every finding
 below held for the plan as reviewed. The next table gives the failing case, its
 severity, the fix that is now in the specification, and the test or run that
 covers it.
@@ -63,4 +65,8 @@ covers it.
                    scheduler crosses 106 to 186 um to the east pins and   the east pins, computed without the current grant,  the clock tree
                    misses its 590 ps output budget once the clock tree    and a third request entry covers the extra cycle.
                    adds its insertion delay.
+   C1    Minor     Depth 3, L = 9, reads waiting. Port 0's head (age 9)   The sentence now names the full-queue preference    Bench run ``commit`` (full queue against
+                   is older, port 1's (age 8) is due only by its queue    of Section 4.1, which the RTL has.                  an older head)
+                   being full after the edge. The specification said
+                   the older head goes first. Port 1 is granted first.
    ====  ========  =====================================================  ==================================================  ==========================================

@@ -265,7 +265,8 @@ move one entry back. A stripe that starts at age 1 therefore goes to the tail,
 and a stripe that took over an age, from either queue, never waits for a
 younger stripe of its queue. The head is the oldest stripe of its queue, so a
 port's head is due when any of its stripes is due, and of two due heads the
-scheduler grants the older one first.
+scheduler grants the older one first, unless only the other queue is full
+after the edge (Section 4.1).
 
 A grant writes the stripe that its edge leaves at the head, with the address
 and the words of the head entry in the cycle after the edge. Each write port

@@ -35,7 +35,9 @@ package sbuf_ref_pkg;
   localparam int     BANKS        = 6;
 
   // A stripe enters its queue one edge after its last beat, so its earliest
-  // commit is three edges after that beat.
+  // commit is three edges after that beat. A stripe that removed an older
+  // waiting stripe of its cell can be granted on its entry edge, one edge
+  // earlier.
   localparam int     FIRST_COMMIT = 3;
 
   // ===========================================================================
@@ -351,6 +353,7 @@ package sbuf_ref_pkg;
     longint latest;
     bit     maybe;
     bit     unknown;
+    bit     taken;
     int     port;
   } entry_t;
 
@@ -380,7 +383,7 @@ package sbuf_ref_pkg;
     function new(int queue_depth);
       entry_t blank;
       depth = queue_depth;
-      blank = '{data: '0, done: -1, latest: -1, maybe: 1'b0, unknown: 1'b1, port: -1};
+      blank = '{data: '0, done: -1, latest: -1, maybe: 1'b0, unknown: 1'b1, taken: 1'b0, port: -1};
       for (int c = 0; c < 256; c++)
         history[c].push_back(blank);
       defer_base = DEFER_RESET;
@@ -469,7 +472,8 @@ package sbuf_ref_pkg;
               aged = pending[p][i].aged;
           end
 
-      entry = '{data: data, done: done, latest: deadline(done), maybe: 1'b0, unknown: 1'b0, port: port};
+      entry = '{data: data, done: done, latest: deadline(done), maybe: 1'b0, unknown: 1'b0, taken: aged < done,
+                port: port};
       history[addr].push_back(entry);
       queued = '{addr: addr, done: done, aged: aged, latest: entry.latest, cancelled: NEVER};
       pending[port].push_back(queued);
@@ -494,6 +498,11 @@ package sbuf_ref_pkg;
         void'(history[addr].pop_front());
     endfunction
 
+    // earliest edge on which a stripe can be written
+    function longint first_write(entry_t entry);
+      return entry.done + FIRST_COMMIT - longint'(entry.taken);
+    endfunction
+
     // Internal reset acts first on edge x
     function void reset(longint x);
       for (int c = 0; c < 256; c++) begin
@@ -502,7 +511,7 @@ package sbuf_ref_pkg;
           entry_t old;
           old = history[c][i];
           if (!old.unknown && !old.maybe && old.latest > x - 1) begin
-            if (old.done + FIRST_COMMIT <= x)
+            if (first_write(old) <= x)
               old.maybe = 1'b1;
             else
               continue;
@@ -534,7 +543,7 @@ package sbuf_ref_pkg;
       for (int i = newest; i < history[addr].size(); i++) begin
         entry_t entry;
         entry = history[addr][i];
-        if (i != newest && entry.done + FIRST_COMMIT > access - 1)
+        if (i != newest && first_write(entry) > access - 1)
           continue;
         choices++;
         if (entry.unknown)
@@ -568,26 +577,33 @@ package sbuf_ref_pkg;
       return history[addr][history[addr].size() - 1].data;
     endfunction
 
-    // A commit may be granted on edge c + 1 instead of waiting reads
+    // A commit may be granted on edge c + 1 instead of waiting reads. A
+    // stripe completed on edge c counts towards a full queue, but unless it
+    // took over an age it cannot be granted before edge c + 2.
     function bit commit_possible(longint c);
       int low;
       int high;
       defer_range(c, low, high);
       for (int p = 0; p < 2; p++) begin
         int present;
+        bit open;
         bit due;
         present = 0;
+        open = 1'b0;
         due = 1'b0;
         foreach (pending[p][i])
-          if (pending[p][i].done + 1 <= c && pending[p][i].latest > c &&
-              (pending[p][i].cancelled == NEVER || pending[p][i].cancelled + 1 > c)) begin
+          if (pending[p][i].done <= c && pending[p][i].latest > c &&
+              (pending[p][i].cancelled == NEVER || pending[p][i].cancelled > c)) begin
             present++;
-            if (c - pending[p][i].aged >= low)
-              due = 1'b1;
+            if (pending[p][i].done < c || pending[p][i].aged < pending[p][i].done) begin
+              open = 1'b1;
+              if (c - pending[p][i].aged >= low)
+                due = 1'b1;
+            end
           end
         if (present >= depth)
           due = 1'b1;
-        if (due && present > 0)
+        if (due && open)
           return 1'b1;
       end
       return 1'b0;

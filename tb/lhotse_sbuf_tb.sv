@@ -1209,8 +1209,9 @@ module lhotse_sbuf_tb;
   endtask
 
   // A lone stripe and the next stripe of its port, which completes on edge
-  // T + L and enters on the lone stripe's grant edge behind it: it holds
-  // nothing, so the lone stripe is still written on T + L + 2
+  // T + L and enters with a new age on the lone stripe's grant edge. The lone
+  // stripe is still written on T + L + 2, and the next one on its own
+  // T + L + 2.
   task automatic timed_next(int p, int addr0, int addr1, int limit);
     cell_t  old_data [2];
     cell_t  new_data [2];
@@ -1233,8 +1234,8 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
-  // Third stripe fills the queue on the edge after its last beat, so the head
-  // is written three edges after that beat
+  // The third stripe fills the queue on its entry edge, so the head is granted
+  // on that edge and written two edges after the third stripe's last beat
   task automatic timed_full(int p, int addr0, int addr1, int addr2, int limit);
     cell_t  old_data [3];
     cell_t  new_data [3];
@@ -1250,7 +1251,7 @@ module lhotse_sbuf_tb;
       place_cell(p, 8'(addr[k]), new_data[k], first + 10 * k);
       placed(p, first + 10 * k + 3);
     end
-    expect_commit(addr0, first + 26, first + 26, old_data[0], new_data[0]);
+    expect_commit(addr0, first + 25, first + 25, old_data[0], new_data[0]);
     expect_commit(addr1, first + limit + 15, first + limit + 15, old_data[1], new_data[1]);
     expect_commit(addr2, first + limit + 25, first + limit + 25, old_data[2], new_data[2]);
     close_checks();
@@ -1297,9 +1298,11 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
-  // Both heads due on one edge after a commit of port last_port. The other port
-  // wins, and a rewrite entering its queue on the edge of that grant removes the
-  // loser's stripe, which was never granted.
+  // Both ports due in one cycle with equal ages, after a commit of port
+  // last_port. The loser's rewrite completes on edge T + L and removes the
+  // loser's stripe on the grant edge of the other port, which wins. The
+  // rewrite takes over the removed age, is due from its entry and is written
+  // on T + L + 3, one edge after the winner.
   task automatic timed_tie(int last_port, int addr_last, int addr0, int addr1, int gap, int limit);
     cell_t  old_data [2];
     cell_t  first_data [2];
@@ -1327,17 +1330,15 @@ module lhotse_sbuf_tb;
     place_cell(last_port, 8'(addr[last_port]), rewrite, done + limit - 3);
     placed(last_port, done + limit);
     expect_commit(addr[winner], done + limit + 2, done + limit + 2, old_data[winner], first_data[winner]);
-    // The rewrite is allowed one more edge, because the design raises its due flag a
-    // cycle after it takes over an age that is already past the limit.
-    expect_commit(addr[last_port], done + limit + 3, done + limit + 4, old_data[last_port], rewrite);
+    expect_commit(addr[last_port], done + limit + 3, done + limit + 3, old_data[last_port], rewrite);
     close_checks();
   endtask
 
-  // Both heads due on one edge with equal ages, after a commit of port
+  // Both ports due in one cycle with equal ages, after a commit of port
   // last_port and gap idle cycles. The other port wins and is written on
-  // T + L + 2. A stripe of cell addr2 enters the last port's queue on the next
-  // edge; it neither removes the head nor goes ahead of it, so the last port's
-  // head is granted on that edge and written one edge after the winner.
+  // T + L + 2. The last port's stripe is granted on the next edge, on which its
+  // port's new stripe of addr2 enters with a new age, and is written one edge
+  // after the winner.
   task automatic timed_tie_plain(int last_port, int addr_last, int addr0, int addr1, int addr2, int gap, int limit);
     cell_t  old_data [3];
     cell_t  new_data [3];
@@ -1368,14 +1369,44 @@ module lhotse_sbuf_tb;
     close_checks();
   endtask
 
-  // Both heads due on one edge E with equal ages, after a commit of port
-  // last_port and gap idle cycles. The other port wins on E. A rewrite of the
-  // last port's cell completes on E, so the last port's head is held on
-  // E + 1, which is a read cycle, and the rewrite, with the head's age, is
-  // granted on E + 2. Had the last port won on E, its old stripe would be
-  // written on E + 1 and the rewrite, in no queue with an older stripe of its
-  // cell, would wait for its own age.
-  task automatic timed_tie_held(int last_port, int addr_last, int addr0, int addr1, int gap, int limit);
+  // First commit after a reset, a tie of equal ages behind waiting reads.
+  // The last commit counts as port 0's, so port 1 wins and is written on
+  // T + L + 2. Port 0's rewrite of addr0 completes on that grant edge and
+  // removes port 0's stripe, which is never written, and is written itself on
+  // T + L + 3.
+  task automatic timed_tie_reset(int addr0, int addr1, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    int     addr [2];
+    longint first;
+    longint done;
+    addr = '{addr0, addr1};
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    first = edge_count + 3;
+    done = first + 3;
+    for (int p = 0; p < 2; p++) begin
+      old_data[p] = settled_data(addr[p]);
+      new_data[p] = random_data::stripe();
+    end
+    place_cell(0, 8'(addr0), random_data::stripe(), first);
+    place_cell(1, 8'(addr1), new_data[1], first);
+    placed(1, done);
+    place_cell(0, 8'(addr0), new_data[0], done + limit - 2);
+    placed(0, done + limit + 1);
+    expect_commit(addr1, done + limit + 2, done + limit + 2, old_data[1], new_data[1]);
+    expect_commit(addr0, done + limit + 3, done + limit + 3, old_data[0], new_data[0]);
+    close_checks();
+  endtask
+
+  // Both ports due in one cycle with equal ages, after a commit of port
+  // last_port and gap idle cycles. The other port wins and is written on
+  // T + L + 2. The last port's rewrite of its cell completes on that grant
+  // edge and removes the last port's stripe, which is never written. It takes
+  // over the age, is granted on its entry edge and written on T + L + 3. Had
+  // the last port won the tie, its first stripe would be written and the
+  // rewrite would wait for an age of its own.
+  task automatic timed_tie_removed(int last_port, int addr_last, int addr0, int addr1, int gap, int limit);
     cell_t  old_data [2];
     cell_t  new_data [2];
     int     addr [2];
@@ -1400,53 +1431,260 @@ module lhotse_sbuf_tb;
     place_cell(last_port, 8'(addr[last_port]), new_data[last_port], done + limit - 2);
     placed(last_port, done + limit + 1);
     expect_commit(addr[winner], done + limit + 2, done + limit + 2, old_data[winner], new_data[winner]);
-    expect_commit(addr[last_port], done + limit + 4, done + limit + 4, old_data[last_port], new_data[last_port]);
+    expect_commit(addr[last_port], done + limit + 3, done + limit + 3, old_data[last_port], new_data[last_port]);
     close_checks();
   endtask
 
-  // Both heads due in one cycle with different ages, after a commit of port
-  // p. Port p's stripe of addr_old is due one edge before port q's of addr0,
-  // but port p's rewrite of addr_old completes on the edge before and removes
-  // it, so port p's head is held on that edge. The rewrite takes over the age
-  // at the head and is older than port q's head on the next edge, so it is
-  // written first, although alternation alone would take port q. Port q's
-  // rewrite of addr0 then holds port q's head for one edge, takes over its
-  // age and is written two edges after port p's.
-  task automatic timed_older(int p, int addr_last, int addr_old, int addr0, int limit);
+  // One port with two due stripes behind waiting reads. Port p's stripe of
+  // addr0 and port q's of addr1 complete on edge T, and port p's stripe of
+  // addr1 on T + 4 takes over the removed age. Both of port p's stripes are
+  // due in cycle T + L, so port p is granted on consecutive edges and writes
+  // addr0 on T + L + 2 and addr1 on T + L + 3. Port q's stripe is never
+  // written.
+  task automatic timed_twice(int p, int addr0, int addr1, int limit);
     cell_t  old_data [2];
     cell_t  new_data [2];
-    int     addr [2];
     int     q;
     longint first;
     longint done;
     q = 1 - p;
-    addr = '{addr_old, addr0};
+    watch(addr0, addr1, addr0, addr1);
+    cycles(8);
+    old_data[0] = settled_data(addr0);
+    old_data[1] = settled_data(addr1);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first = edge_count + 3;
+    done = first + 3;
+    place_cell(p, 8'(addr0), new_data[0], first);
+    write_cell(p, 8'(addr1), new_data[1]);
+    place_cell(q, 8'(addr1), random_data::stripe(), first);
+    placed(q, done);
+    placed(p, done + 4);
+    expect_commit(addr0, done + limit + 2, done + limit + 2, old_data[0], new_data[0]);
+    expect_commit(addr1, done + limit + 3, done + limit + 3, old_data[1], new_data[1]);
+    close_checks();
+  endtask
+
+  // requests of port p, accepted on every edge from from_edge to to_edge
+  task automatic read_stream(int p, bit [7:0] addr, int word, longint from_edge, longint to_edge);
+    place_read(p, addr, word, from_edge);
+    for (longint x = from_edge + 1; x <= to_edge; x++)
+      read(p, addr, word);
+  endtask
+
+  // A read that waits longer moves the commits of the case, so the requests
+  // must be taken on the edges that the case placed them on.
+  function automatic void streamed(int p, longint from_edge, longint to_edge, int expected);
+    int count;
+    count = 0;
+    foreach (reads[p][i])
+      if (reads[p][i].accepted >= from_edge && reads[p][i].accepted <= to_edge)
+        count++;
+    if (count != expected)
+      fail($sformatf("rd%0d took %0d requests on edges %0d to %0d, expected %0d", p, count, from_edge, to_edge,
+           expected));
+  endfunction
+
+  // A rewrite that removes a waiting stripe, with reads idle when it
+  // completes. Port p's stripe of addr completes on edge T, and reads wait
+  // from T + 1 to T + 3, so it stays queued. Port q's stripe of addr completes
+  // on T + 4, when no read waits. It takes over the age, is granted on its
+  // entry edge and written on T + 6, and port p's stripe is never written.
+  task automatic timed_taken_idle(int p, int q, int addr);
+    cell_t  old_data;
+    cell_t  new_data;
+    longint first;
+    longint done;
+    stop_streams();
+    wait_reads();
+    old_data = settled_data(addr);
+    new_data = random_data::stripe();
+    first = edge_count + 3;
+    done = first + 3;
+    place_cell(p, 8'(addr), random_data::stripe(), first);
+    if (q == p)
+      write_cell(q, 8'(addr), new_data);
+    else
+      place_cell(q, 8'(addr), new_data, done + 1);
+    read_stream(0, 8'(addr), 0, done + 1, done + 3);
+    place_read(1, 8'(addr), 1, done + 5);
+    place_read(2, 8'(addr), 2, done + 6);
+    if (q != p)
+      placed(p, done);
+    placed(q, done + 4);
+    expect_commit(addr, done + 6, done + 6, old_data, new_data, done);
+    close_checks();
+    streamed(0, done + 1, done + 3, 3);
+    streamed(1, done + 5, done + 5, 1);
+    streamed(2, done + 6, done + 6, 1);
+  endtask
+
+  // A full queue wins over an older stripe of the other port. Port q's stripe
+  // of addr_old completes on edge T and is due in cycle T + L, when port p's
+  // third stripe completes and fills its queue. Port p is granted first and
+  // writes addr0 on T + L + 2. Port q's rewrite of addr_old completes on that
+  // grant edge and removes port q's stripe, which is never written, and is
+  // written itself on T + L + 3. Had port q won, its first stripe would be
+  // written and the rewrite would wait for an age of its own.
+  task automatic timed_full_wins(int p, int addr_old, int addr0, int addr1, int addr2, int limit);
+    cell_t  old_data [4];
+    cell_t  new_data [4];
+    int     addr [4];
+    int     q;
+    longint first;
+    longint done;
+    q = 1 - p;
+    addr = '{addr_old, addr0, addr1, addr2};
+    watch(addr_old, addr0, addr1, addr2);
+    cycles(8);
+    for (int k = 0; k < 4; k++) begin
+      old_data[k] = settled_data(addr[k]);
+      new_data[k] = random_data::stripe();
+    end
+    first = edge_count + 3;
+    done = first + 3;
+    place_cell(q, 8'(addr_old), random_data::stripe(), first);
+    idle_beats(q, limit - 3);
+    write_cell(q, 8'(addr_old), new_data[0]);
+    place_cell(p, 8'(addr0), new_data[1], done + limit - 11);
+    write_cell(p, 8'(addr1), new_data[2]);
+    write_cell(p, 8'(addr2), new_data[3]);
+    placed(p, done + limit);
+    placed(q, done + limit + 1);
+    expect_commit(addr0, done + limit + 2, done + limit + 2, old_data[1], new_data[1]);
+    expect_commit(addr_old, done + limit + 3, done + limit + 3, old_data[0], new_data[0]);
+    expect_commit(addr1, done + 2 * limit - 2, done + 2 * limit - 2, old_data[2], new_data[2]);
+    expect_commit(addr2, done + 2 * limit + 2, done + 2 * limit + 2, old_data[3], new_data[3]);
+    close_checks();
+  endtask
+
+  // An age taken over from the last entry of a full queue. Port p's stripes
+  // of addr0, addr1 and addr2 complete on edges T - 8, T - 4 and T behind
+  // waiting reads, so the full queue writes addr0 on T + 2. Port q's stripe of
+  // addr2 completes on T + 1 and removes port p's, whose age of one cycle it
+  // takes over, so it is not due until cycle T + L and is written on
+  // T + L + 2. Port p writes addr1 on T + L - 2.
+  task automatic timed_taken_tail(int p, int addr0, int addr1, int addr2, int limit);
+    cell_t  old_data [3];
+    cell_t  new_data [3];
+    int     addr [3];
+    int     q;
+    longint first;
+    longint done;
+    q = 1 - p;
+    addr = '{addr0, addr1, addr2};
+    watch(addr0, addr1, addr2, addr2);
+    cycles(8);
+    for (int k = 0; k < 3; k++) begin
+      old_data[k] = settled_data(addr[k]);
+      new_data[k] = random_data::stripe();
+    end
+    first = edge_count + 3;
+    done = first + 11;
+    place_cell(p, 8'(addr0), new_data[0], first);
+    write_cell(p, 8'(addr1), new_data[1]);
+    write_cell(p, 8'(addr2), random_data::stripe());
+    place_cell(q, 8'(addr2), new_data[2], done - 2);
+    placed(p, done);
+    placed(q, done + 1);
+    expect_commit(addr0, done + 2, done + 2, old_data[0], new_data[0]);
+    expect_commit(addr1, done + limit - 2, done + limit - 2, old_data[1], new_data[1]);
+    expect_commit(addr2, done + limit + 2, done + limit + 2, old_data[2], new_data[2]);
+    close_checks();
+  endtask
+
+  // The older of two open ports wins when no read waits, against the order
+  // of alternation. After a commit of port p, port p's stripe of addr0
+  // completes on edge T and port q's of addr1 on T + 1. Reads wait from T + 1
+  // to T + 3, so neither is granted, and again in T + 5 and T + 7. Port p is
+  // granted on T + 5 and writes on T + 6, and port q, which the read in T + 5
+  // holds back, writes on T + 8. The reads of both cells whose bank access is
+  // on T + 7 tell the order of the two commits.
+  task automatic timed_older_open(int p, int addr_last, int addr0, int addr1, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    int     q;
+    longint first;
+    longint done;
+    q = 1 - p;
+    timed_lone(p, addr_last, limit);
+    stop_streams();
+    wait_reads();
+    old_data[0] = settled_data(addr0);
+    old_data[1] = settled_data(addr1);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first = edge_count + 3;
+    done = first + 3;
+    place_cell(p, 8'(addr0), new_data[0], first);
+    place_cell(q, 8'(addr1), new_data[1], first + 1);
+    read_stream(0, 8'(addr0), 0, done + 1, done + 3);
+    read_stream(1, 8'(addr1), 1, done + 1, done + 3);
+    place_read(2, 8'(addr0), 2, done + 5);
+    place_read(3, 8'(addr1), 3, done + 5);
+    read_gap(2, 1);
+    read_gap(3, 1);
+    read(2, 8'(addr0), 2);
+    read(3, 8'(addr1), 3);
+    placed(p, done);
+    placed(q, done + 1);
+    expect_commit(addr0, done + 6, done + 6, old_data[0], new_data[0], done);
+    expect_commit(addr1, done + 8, done + 8, old_data[1], new_data[1], done);
+    close_checks();
+    streamed(0, done + 1, done + 3, 3);
+    streamed(1, done + 1, done + 3, 3);
+    for (int k = 2; k < 4; k++) begin
+      streamed(k, done + 5, done + 5, 1);
+      streamed(k, done + 6, done + 7, 1);
+    end
+  endtask
+
+  // Port p's stripe of addr_old completes on edge T, after a commit of port p,
+  // and port q's of addr0 on T + 1. Port p's rewrite of addr_old completes on
+  // T + L, when the stripe it removes is due, so it is granted on its entry
+  // edge and written on T + L + 2. Port q's stripe is due in the next cycle
+  // and granted on T + L + 2, the edge on which port q's rewrite of addr0
+  // completes, so it is still written, on T + L + 3. That rewrite takes over
+  // no age and is written on its own T + L + 2, 2L + 4 edges after T.
+  task automatic timed_older(int p, int addr_last, int addr_old, int addr0, int limit);
+    cell_t  old_data [2];
+    cell_t  new_data [2];
+    cell_t  first_data;
+    int     q;
+    longint first;
+    longint done;
+    q = 1 - p;
     timed_lone(p, addr_last, limit);
     watch(addr_old, addr0, addr_old, addr0);
     cycles(8);
     first = edge_count + 3;
     done = first + 3;
-    for (int k = 0; k < 2; k++) begin
-      old_data[k] = settled_data(addr[k]);
-      new_data[k] = random_data::stripe();
-    end
+    old_data[0] = settled_data(addr_old);
+    old_data[1] = settled_data(addr0);
+    new_data[0] = random_data::stripe();
+    new_data[1] = random_data::stripe();
+    first_data = random_data::stripe();
     place_cell(p, 8'(addr_old), random_data::stripe(), first);
-    place_cell(q, 8'(addr0), random_data::stripe(), first + 1);
+    place_cell(q, 8'(addr0), first_data, first + 1);
     placed(p, done);
     placed(q, done + 1);
     place_cell(p, 8'(addr_old), new_data[0], done + limit - 3);
     place_cell(q, 8'(addr0), new_data[1], done + limit - 1);
     placed(p, done + limit);
     placed(q, done + limit + 2);
-    expect_commit(addr_old, done + limit + 3, done + limit + 3, old_data[0], new_data[0]);
-    expect_commit(addr0, done + limit + 5, done + limit + 5, old_data[1], new_data[1]);
+    expect_commit(addr_old, done + limit + 2, done + limit + 2, old_data[0], new_data[0]);
+    expect_commit(addr0, done + limit + 3, done + limit + 3, old_data[1], first_data, -1, done + 2 * limit + 3);
+    expect_commit(addr0, done + 2 * limit + 4, done + 2 * limit + 4, first_data, new_data[1], done + limit + 4);
     close_checks();
   endtask
 
   // Both ports stream from one edge, port 0 cells x, a, b, x and port 1 cells
   // c, d, x. Port 1's stripe of x takes over the age of port 0's first one and
-  // goes ahead of d, right behind c of the same age. Port 0's second stripe of
-  // x enters after the grant of port 1's and keeps its own age.
+  // goes ahead of d, right behind c of the same age. It fills port 1's queue,
+  // so c is granted on its entry edge, and x is due two cycles later. Port 0's
+  // second stripe of x completes after the grant of port 1's and keeps its
+  // own age.
   task automatic timed_requeue(int x, int a, int b, int c, int d, int limit);
     cell_t  old_data;
     cell_t  rewrite;
@@ -1469,8 +1707,8 @@ module lhotse_sbuf_tb;
     placed(1, first + 11);
     // The edges hold at depth 3, where port 1's three stripes fill its queue.
     if (depth == 3) begin
-      expect_commit(x, first + limit + 6, first + limit + 6, old_data, rewrite, -1, first + limit + 16);
-      expect_commit(x, first + limit + 17, first + limit + 17, rewrite, newest, first + limit + 7);
+      expect_commit(x, first + limit + 5, first + limit + 5, old_data, rewrite, -1, first + limit + 16);
+      expect_commit(x, first + limit + 17, first + limit + 17, rewrite, newest, first + limit + 6);
     end
     close_checks();
   endtask
@@ -1608,10 +1846,12 @@ module lhotse_sbuf_tb;
     exact_from = NEVER;
   endtask
 
-  // Port 0's commit of addr is granted with no read waiting, on the edge on
-  // which port 1's stripe of addr enters its queue, so it is still written,
-  // one edge ahead.
-  // With observe set, reads on either side of the second commit see both stripes.
+  // With no read waiting, port 0's stripe of addr completes on edge T and
+  // port 1's on T + 1. Port 0's stripe is removed on T + 2, the first edge on
+  // which it could be granted, and is never written. Port 1's takes over its
+  // age, is granted on its entry edge T + 2 and written on T + 3. With observe
+  // set, one read on either side of that edge checks the contents, and neither
+  // read waits in the cycles that decide the commit.
   task automatic cross_in_flight(int addr, bit observe, output cell_t newest);
     cell_t  old_data;
     cell_t  data [2];
@@ -1623,9 +1863,9 @@ module lhotse_sbuf_tb;
     place_cell(0, 8'(addr), data[0], first);
     place_cell(1, 8'(addr), data[1], first + 1);
     if (observe) begin
-      place_read(0, 8'(addr), 0, first + 5);
-      place_read(1, 8'(addr), 1, first + 7);
-      expect_commit(addr, first + 8, first + 8, data[0], data[1], first + 6, first + 21);
+      place_read(0, 8'(addr), 0, first + 3);
+      place_read(1, 8'(addr), 1, first + 5);
+      expect_commit(addr, first + 6, first + 6, old_data, data[1], first + 4, first + 21);
     end
     placed(0, first + 3);
     placed(1, first + 4);
@@ -1634,13 +1874,12 @@ module lhotse_sbuf_tb;
     newest = data[1];
   endtask
 
-  // Behind waiting reads, port p's newer stripe of addr enters its queue on the
-  // edge on which the grant of its older one, due from edge done + limit, would
-  // be registered. No grant of a port is registered on an edge on which a
-  // stripe enters its queue, so the newer stripe removes the older one, takes
-  // over its age at the head and is written one edge later, on done + limit + 3.
-  // The older stripe is never written.
-  task automatic timed_in_flight(int p, int addr, int limit, output cell_t newest);
+  // Behind waiting reads, port p's stripe of addr completes on edge T and port
+  // q's newer one on T + L, when the older one is due. The older one is
+  // removed on the edge on which it would be granted and is never written.
+  // The newer one takes over its age, is granted on its entry edge and
+  // written on T + L + 2.
+  task automatic timed_in_flight(int p, int q, int addr, int limit, output cell_t newest);
     cell_t  old_data;
     cell_t  data [2];
     longint done;
@@ -1652,9 +1891,9 @@ module lhotse_sbuf_tb;
     done = edge_count + 6;
     place_cell(p, 8'(addr), data[0], done - 3);
     placed(p, done);
-    place_cell(p, 8'(addr), data[1], done + limit - 3);
-    placed(p, done + limit);
-    expect_commit(addr, done + limit + 3, done + limit + 3, old_data, data[1]);
+    place_cell(q, 8'(addr), data[1], done + limit - 3);
+    placed(q, done + limit);
+    expect_commit(addr, done + limit + 2, done + limit + 2, old_data, data[1]);
     close_checks();
     newest = data[1];
   endtask
@@ -1935,8 +2174,8 @@ module lhotse_sbuf_tb;
       wait_reads();
     end
 
-    // Counterexample of the protocol model: port 0's idle-time commit of 0x10 is
-    // registered on the edge on which port 1 completes a newer stripe of 0x10
+    // Counterexample of the protocol model: port 1 completes a newer stripe of
+    // 0x10 one edge before port 0's idle-time grant of 0x10 would be registered
     wait_settled();
     cfg_write(REG_DEFER, 16'(DEFER_RESET));
     wait_config();
@@ -1951,7 +2190,7 @@ module lhotse_sbuf_tb;
     cfg_write(REG_DEFER, 16'd8);
     wait_config();
     cycles(4);
-    timed_in_flight(0, 8'h20, 8, data);
+    timed_in_flight(0, 0, 8'h20, 8, data);
     stop_streams();
     check_contents(8'h20, data, 8'h21);
     read_counters();
@@ -2298,10 +2537,11 @@ module lhotse_sbuf_tb;
     read_counters();
   endtask
 
-  // Exact commit edges behind waiting reads, on both write ports
+  // Exact commit edges on both write ports, behind waiting reads and with reads idle
   task automatic test_commit();
     localparam int LIMIT = 40;
-    int addr;
+    int    addr;
+    cell_t data;
     start();
     prefill(0, 96);
     cfg_write(REG_DEFER, 16'(LIMIT));
@@ -2320,7 +2560,7 @@ module lhotse_sbuf_tb;
       addr += 10;
     end
 
-    // both heads due on one edge
+    // equal ages alternate
     for (int n = 0; n < 4; n++) begin
       timed_tie(n % 2, addr, addr + 1, addr + 2, n / 2, LIMIT);
       addr += 3;
@@ -2329,11 +2569,30 @@ module lhotse_sbuf_tb;
       timed_tie_plain(n % 2, addr, addr + 1, addr + 2, addr + 3, n / 2, LIMIT);
       addr += 4;
     end
+
     // cells settled by the cases above are written again
     for (int n = 0; n < 4; n++)
-      timed_tie_held(n % 2, 3 * n, 3 * n + 1, 3 * n + 2, n / 2, LIMIT);
+      timed_tie_removed(n % 2, 3 * n, 3 * n + 1, 3 * n + 2, n / 2, LIMIT);
 
-    // the older of two due heads first, at a limit whose bit 5 is clear
+    // one port granted on consecutive edges
+    for (int p = 0; p < 2; p++)
+      timed_twice(p, 12 + 2 * p, 13 + 2 * p, LIMIT);
+
+    // rewrites granted on their entry edge
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 2; q++) begin
+        timed_taken_idle(p, q, 16 + 2 * p + q);
+        timed_in_flight(p, q, 20 + 2 * p + q, LIMIT, data);
+      end
+
+    // a full queue first, then the older open port with no read waiting
+    for (int p = 0; p < 2; p++) begin
+      timed_full_wins(p, 24 + 4 * p, 25 + 4 * p, 26 + 4 * p, 27 + 4 * p, LIMIT);
+      timed_taken_tail(p, 38 + 3 * p, 39 + 3 * p, 40 + 3 * p, LIMIT);
+      timed_older_open(p, 32 + 3 * p, 33 + 3 * p, 34 + 3 * p, LIMIT);
+    end
+
+    // rewrites of due stripes, at a limit whose bit 5 is clear
     cfg_write(REG_DEFER, 16'd20);
     wait_config();
     cycles(4);
@@ -2360,7 +2619,8 @@ module lhotse_sbuf_tb;
       addr += 2;
     end
 
-    // stripes dropped by a reset leave no age behind
+    // stripes dropped by a reset leave no age behind, and port 1 wins the
+    // first tie after it
     cfg_write(REG_DEFER, 16'd200);
     wait_config();
     cycles(4);
@@ -2371,6 +2631,7 @@ module lhotse_sbuf_tb;
     wait_writes();
     cycles(100);
     reset_pulse(1);
+    timed_tie_reset(88, 89, DEFER_RESET);
     addr = 80;
     for (int p = 1; p >= 0; p--) begin
       timed_full(p, addr, addr + 1, addr + 2, DEFER_RESET);
