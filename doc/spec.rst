@@ -399,9 +399,10 @@ gives at its deepest allowed queue: 42,217 synthesized cells at depth 3 (run
 longest behind reads. The write port's stripe stage (Section 5) added a fourth
 assembly word, and the build of run P4 synthesizes 42,366 cells with 7,127
 flip-flops. The age order of the stripe queue and the third reset register
-bring run F10 to 44,865 cells with 7,128 flip-flops, and the order from the
-head, the held heads and the registered age compares of Section 5 bring run F13
-to 47,157 cells with the same flip-flops. The estimate of 50,000 cells is not reached without
+bring run F10 to 44,865 cells with 7,128 flip-flops, the order from the head
+and the registered age compares of Section 5 bring run F13 to 47,157 cells,
+and the commit decision on the queues after the edge (Section 4.1) brings run
+F15 to 47,559 cells, with the same flip-flops. The estimate of 50,000 cells is not reached without
 padding, and no logic is added to reach it. Timing repair, the clock tree and
 scan add cells after synthesis. The cell area excludes the six SRAMs (8,427 um2
 together).

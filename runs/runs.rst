@@ -89,6 +89,8 @@ followed.
    t3r    t3 routed, sign-off             final        +3.8      0          -2.5      n/a       0     n/a     n/a         release_build.rst
    F12s   F12, swaps only, sign-off       final        pass      0          -5.0      n/a       0     n/a     7,375       release_build.rst
    F13    commit 9aa53d8, sign-off        final        +4.6      0          +4.4      n/a       0     51,431  7,245       release_build.rst
+   F14    commit 83c71c1, sign-off        detail rt.   stopped   n/a        n/a       n/a       n/a   n/a     n/a         release_build.rst
+   F15    commit 3ab9ff9, sign-off        final        +9.6      0          +9.9      n/a       0     52,364  7,308       release_build.rst
    =====  ==============================  ===========  ========  =========  ========  ========  ====  ======  ==========  ==================
 
 C1's WNS and TNS are those before the repair that follows the tree; after it,
