@@ -359,7 +359,10 @@ completes.
    1      pdr   all       0 to 255    0      5 s              Pass (proven)
    2      pdr   all       0 to 7      0      1,569 s          Pass (proven)
    2      bmc   30        0 to 255    0      388 s            Pass
+   2      pdr   all       0 to 255    0      3 h              No verdict (time limit)
+   3      pdr   all       0 to 7      0      3 h              No verdict (time limit)
    3      bmc   20        0 to 15     0      3 s              Pass
+   3      bmc   26        0 to 255    0      212 s            Pass
    3      bmc   27        0 to 15     0      33 min           Pass (cycle 28 not finished)
    3      bmc   25        0 to 15     -2     25 min           Pass (cycle 26 not finished)
    3      bmc   32        0 to 15     -3     18 s             Fail at cycle 18
@@ -402,4 +405,15 @@ design that the repository held or tried.
   port's head was in flight. The grant came one edge after the bound. The
   present rule (spec Section 4.1) removes all three causes: no head is held,
   a stripe that took over an age is granted on its entry edge, and a port
-  may be granted while its previous stripe is in flight.
+  may be granted while its previous stripe is in flight. In the testbench,
+  the same beats and waiting reads with the ``WR_DEFER`` packet leaving the
+  copy on edge 14 repeat the trace on that commit's RTL, but no read shows
+  the miss. The late write falls on edge 25, the first edge on which a
+  read's bank access would have to see the stripe, and a commit edge
+  carries no read. By interface Section 6.3 the lower limit is in effect
+  only from edge 16 there, so the stripe's bound at the ports follows the
+  higher limit. With the packet leaving on edge 12, so that the limit of 0
+  is in effect from edge 14, that RTL meets the bound. A miss of one edge is
+  seen only by this check, and a miss of two edges would be the first that
+  a read can show. The testbench case was not kept, since it passes on both
+  designs.
