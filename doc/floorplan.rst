@@ -148,10 +148,15 @@ the soft blockage, so global placement left them outside the channel, and on
 run F1 the parity banks' address registers stood 20 to 45 um west of their
 macro with 170 um scheduler wires and a slew of 0.68 ns into them.
 flow/scripts/bank_registers.tcl therefore moves every register found behind
-an ``addr_in`` or ``we_in`` pin (54 of them) beside that pin after global
-placement, before the scan chains are stitched. The long scheduler wires then
-run up the channels and are buffered by repair at global route and on the
-routed database.
+an ``addr_in`` or ``we_in`` pin, through buffers and inverters, beside that pin
+after global placement, before the scan chains are stitched. The long
+scheduler wires then run up the channels and are buffered by repair at global
+route and on the routed database. Up to run F13 that moved 54 registers. Since
+the commit address comes from the queue head through a multiplexer in front
+of each ``addr_in`` pin (specification Section 3), the script finds only the
+six write-enable registers (run F15), and the 48 address multiplexers and
+their registers are placed by the placer. F15 met setup and slew with them
+there; the script does not yet follow the multiplexer.
 
 The write ports and the encoder take 2,191 um2 at synthesis in run ``depth3``,
 which is 51% of the west region before the scan flip-flops go in. They may

@@ -82,11 +82,17 @@ Still open:
 4. Bench at other depths. The exact-edge checks of the runs `ordering`,
    `config` and `commit` assume depth 3 and fail at depths 1 and 2; at those
    depths only `workload` and `requeue` are run (`tests/run_depths.sh`).
-5. The Murphi pipeline model (models document, Sections 3 and 4) does not
+5. Bank address registers. `flow/scripts/bank_registers.tcl` moves the
+   registers behind the SRAM address and write-enable pins beside them; with
+   the commit address multiplexer in front of each address pin it found
+   only the six write-enable registers in F15 (54 in F13), and the address
+   path was left to the placer. F15 met setup and slew, but the script does
+   not follow the multiplexer (floorplan document, Section 4).
+6. The Murphi pipeline model (models document, Sections 3 and 4) does not
    reach the full-queue preference or a second grant of one port on
    consecutive edges at its sizes: copies of the model without either rule
    pass it. The bench cases `timed_full_wins` and `timed_twice` check both.
-6. Release 1.4's fault: at depth 3, after the deferral limit is lowered
+7. Release 1.4's fault: at depth 3, after the deferral limit is lowered
    while both queues hold stripes, rewrites of cells ahead of a stripe can
    delay its commit one edge past the bound (mended in release 1.5). Release
    1.3's fault: an age that moves between the two stripe queues can hold a
