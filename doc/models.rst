@@ -359,11 +359,15 @@ completes.
    1      pdr   all       0 to 255    0      5 s              Pass (proven)
    2      pdr   all       0 to 7      0      1,569 s          Pass (proven)
    2      bmc   30        0 to 255    0      388 s            Pass
+   2      pdr   all       0 to 15     0      75 min           No verdict (time limit)
    2      pdr   all       0 to 255    0      3 h              No verdict (time limit)
+   3      pdr   all       0 to 1      0      75 min           No verdict (time limit)
+   3      pdr   all       0 to 3      0      75 min           No verdict (time limit)
    3      pdr   all       0 to 7      0      3 h              No verdict (time limit)
    3      bmc   20        0 to 15     0      3 s              Pass
    3      bmc   26        0 to 255    0      212 s            Pass
    3      bmc   27        0 to 15     0      33 min           Pass (cycle 28 not finished)
+   3      bmc   29        0 to 7      0      53 min           Pass (cycle 30 not finished)
    3      bmc   25        0 to 15     -2     25 min           Pass (cycle 26 not finished)
    3      bmc   32        0 to 15     -3     18 s             Fail at cycle 18
    =====  ====  ========  ==========  =====  ===============  ===================================

@@ -60,7 +60,8 @@ deferral limit changing on any edge before the watched stripe completes; it
 watches a mark in the written words (models document, Section 7). On commit
 3ab9ff9: proven at depth 1 for every limit and at depth 2 for limits 0 to 7;
 no miss at depth 2 within 30 cycles of the reset for every limit, and at
-depth 3 within 26 cycles for every limit and 27 cycles for limits 0 to 15.
+depth 3 within 26 cycles for every limit, 27 cycles for limits 0 to 15 and
+29 cycles for limits 0 to 7.
 With three edges taken off the bound the check fails at depth 3 after 18
 cycles. The change was reviewed with worked cases (design review C1, a
 sentence of the specification, fixed).
@@ -69,8 +70,9 @@ Still open:
 
 1. The commit bound at depth 3, and at depth 2 for limits above 7, is
    checked only over bounded runs from the reset: `abc pdr` at depth 3
-   (limits 0 to 7) and at depth 2 (every limit) ran for 3 h each without a
-   verdict (models document, Section 7.3). A miss of one edge past the bound
+   (limits 0 to 7) and at depth 2 (every limit) ran for 3 h each, and at
+   depth 3 for limits 0 to 1 and 0 to 3 and at depth 2 for limits 0 to 15
+   for 75 min each, without a verdict (models document, Section 7.3). A miss of one edge past the bound
    cannot be seen by a read at the ports, since the late write takes the
    edge on which the read would come (models document, Section 7.4).
 2. Hold buffers: 2,089 in F15 (365 at input pins, 432 on scan inputs, 1,250
